@@ -1,5 +1,4 @@
-lassign $argv level file_list top sdc
-set out build/$level
+lassign $argv out file_list top sdc
 set lib_dir $out/lib
 
 # LIBRARIES
