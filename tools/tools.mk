@@ -14,6 +14,9 @@ SYNTHESIS_RUN = nice $(SYNTHESIS) tools/synth.tcl
 LAYOUT_RUN = nice $(LAYOUT) -exit
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit
 
+# Four-state run of a netlist bench without timing: $(1) file list, $(2) bench top, $(3) seed
+netlist_simulation = nice $(SIMULATOR) sim -nospecify --threads $(THREADS) -f $(1) --top $(2) --seed $(3)
+
 # EQUIVALENCE
 # Proves a netlist equal to the RTL: $(1) build folder, $(2) top, $(3) Liberty files, $(4) RTL files,
 # $(5) netlist, $(6) stages of its synthesis, $(7) clocks, $(8) inputs held constant (name: value, ...),
