@@ -11,8 +11,8 @@ module power_sequencer (
   input  logic       inval_busy,
 
   output logic       hpu_power_req,
-  output logic       cluster_clock_enable,
-  output logic       clamp_enable,
+  output logic [5:0] cluster_clock_enable,
+  output logic [5:0] clamp_enable,
   output logic [5:0] cluster_reset_n,
 
   output logic       hpu_active,
@@ -36,8 +36,8 @@ module power_sequencer (
   logic [3:0]   count;
   logic         ok_seen_low;
   logic         power_request;
-  logic         clock_run;
-  logic         clamp_open;
+  logic [5:0]   clock_run;           // one copy beside each partition's clock gate
+  logic [5:0]   clamp_open;          // one copy beside each partition's clamps
   logic [5:0]   partition_reset_n;
   logic         power_lost;
   logic         domain_on;
@@ -143,16 +143,16 @@ module power_sequencer (
   always_ff @(posedge clk) begin
     if (reset) begin
       power_request <= 1'b0;
-      clock_run <= reset_flush != 2'd0;
-      clamp_open <= 1'b0;
+      clock_run <= {6{reset_flush != 2'd0}};
+      clamp_open <= '0;
       partition_reset_n <= '0;
       domain_on <= 1'b0;
     end else begin
       domain_on <= state_next == ON;
       power_request <= powered_next || state_next == REQUEST
                     || (state_next == SHUTDOWN && power_request && count_next != 4'(SHUTDOWN_CYCLES - 1));
-      clock_run <= powered_next || (state_next == SHUTDOWN && clock_run && count_next < 4'd2);
-      clamp_open <= state_next == CLAMP_OPEN || state_next == ON;
+      clock_run <= {6{powered_next || (state_next == SHUTDOWN && clock_run[0] && count_next < 4'd2)}};
+      clamp_open <= {6{state_next == CLAMP_OPEN || state_next == ON}};
       partition_reset_n <= {6{state_next == ON}};
     end
   end
@@ -160,7 +160,7 @@ module power_sequencer (
   // OUTPUTS
   assign hpu_power_req = power_request || test_mode;
   assign cluster_clock_enable = clock_run;
-  assign clamp_enable = clamp_open || test_mode;
+  assign clamp_enable = clamp_open | {6{test_mode}};
 
   for (genvar k = 0; k < 6; k++) begin : g_reset
     test_mux u_reset_bypass (

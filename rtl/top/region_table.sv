@@ -115,38 +115,16 @@ module region_table (
     input_line <= lookup_line;
   end
 
-  // RANGE COMPARES AND LOWEST MATCH
-  // Match and entry are read in the same cycle, so that a table write never
-  // mixes an old match with a new base or host address.
+  // RANGE COMPARES
   logic               select_valid;
   logic [4:0]         select_tag;
   logic [25:0]        select_line;
-  logic               select_hit;
-  logic [3:0]         select_region;
-  logic [25:0]        select_base;
-  logic [57:0]        select_host;
+  logic [REGIONS-1:0] select_match;
   logic [REGIONS-1:0] match;
-  logic [REGIONS-1:0] winner;
-  logic [3:0]         winner_index;
-  logic [25:0]        winner_base;
-  logic [57:0]        winner_host;
 
   always_comb begin
     for (int r = 0; r < REGIONS; r++) begin
       match[r] = valid[r] && (input_line >= base[r]) && (input_line <= limit[r]);
-    end
-  end
-
-  assign winner = match & ~(match - REGIONS'(1));
-
-  always_comb begin
-    winner_index = '0;
-    winner_base = '0;
-    winner_host = '0;
-    for (int r = 0; r < REGIONS; r++) begin
-      winner_index = winner_index | ({4{winner[r]}} & 4'(r));
-      winner_base = winner_base | ({26{winner[r]}} & base[r]);
-      winner_host = winner_host | ({58{winner[r]}} & {host_high[r], host_low[r]});
     end
   end
 
@@ -161,19 +139,36 @@ module region_table (
   always_ff @(posedge clk) begin
     select_tag <= input_tag;
     select_line <= input_line;
-    select_hit <= match != '0;
-    select_region <= winner_index;
-    select_base <= winner_base;
-    select_host <= winner_host;
+    select_match <= match;
   end
 
-  // OFFSET IN REGION
-  logic        offset_valid;
-  logic [4:0]  offset_tag;
-  logic        offset_hit;
-  logic [3:0]  offset_region;
-  logic [25:0] offset_line;
-  logic [57:0] offset_host;
+  // LOWEST MATCH AND OFFSET IN REGION
+  // The entry is read one cycle after its range compare. A table write in
+  // between can give the lookup a mix of old and new fields, which the
+  // interface specification allows for a lookup in its pipeline.
+  logic               offset_valid;
+  logic [4:0]         offset_tag;
+  logic               offset_hit;
+  logic [3:0]         offset_region;
+  logic [25:0]        offset_line;
+  logic [57:0]        offset_host;
+  logic [REGIONS-1:0] winner;
+  logic [3:0]         winner_index;
+  logic [25:0]        winner_base;
+  logic [57:0]        winner_host;
+
+  assign winner = select_match & ~(select_match - REGIONS'(1));
+
+  always_comb begin
+    winner_index = '0;
+    winner_base = '0;
+    winner_host = '0;
+    for (int r = 0; r < REGIONS; r++) begin
+      winner_index = winner_index | ({4{winner[r]}} & 4'(r));
+      winner_base = winner_base | ({26{winner[r]}} & base[r]);
+      winner_host = winner_host | ({58{winner[r]}} & {host_high[r], host_low[r]});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -185,10 +180,10 @@ module region_table (
 
   always_ff @(posedge clk) begin
     offset_tag <= select_tag;
-    offset_hit <= select_hit;
-    offset_region <= select_region;
-    offset_line <= select_line - select_base;
-    offset_host <= select_host;
+    offset_hit <= select_match != '0;
+    offset_region <= winner_index;
+    offset_line <= select_line - winner_base;
+    offset_host <= winner_host;
   end
 
   // HOST LINE ADDRESS

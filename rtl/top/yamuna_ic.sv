@@ -325,8 +325,8 @@ module yamuna_ic (
   );
 
   // POWER
-  logic       cluster_clock_enable;
-  logic       clamp_enable;
+  logic [5:0] cluster_clock_enable;
+  logic [5:0] clamp_enable;
   logic [5:0] cluster_reset_n;
 
   power_sequencer u_power_sequencer (
@@ -522,7 +522,7 @@ module yamuna_ic (
   // PARTITION 0
   clock_gate u_cluster_clock_gate_0 (
     .clk        (clk),
-    .enable     (cluster_clock_enable),
+    .enable     (cluster_clock_enable[0]),
     .test_enable(test_mode),
     .gated_clk  (cluster_clk[0])
   );
@@ -575,7 +575,7 @@ module yamuna_ic (
   clamp_cell #(
     .WIDTH(47)
   ) u_clamp_0 (
-    .enable  (clamp_enable),
+    .enable  (clamp_enable[0]),
     .data_in ({cluster_scan_out[0], cluster_status_idle[0], cluster_inval_done[0], cluster_miss_addr[0],
                cluster_miss_slot[0], cluster_miss_valid[0]}),
     .data_out(clamped[0])
@@ -584,7 +584,7 @@ module yamuna_ic (
   // PARTITION 1
   clock_gate u_cluster_clock_gate_1 (
     .clk        (clk),
-    .enable     (cluster_clock_enable),
+    .enable     (cluster_clock_enable[1]),
     .test_enable(test_mode),
     .gated_clk  (cluster_clk[1])
   );
@@ -637,7 +637,7 @@ module yamuna_ic (
   clamp_cell #(
     .WIDTH(47)
   ) u_clamp_1 (
-    .enable  (clamp_enable),
+    .enable  (clamp_enable[1]),
     .data_in ({cluster_scan_out[1], cluster_status_idle[1], cluster_inval_done[1], cluster_miss_addr[1],
                cluster_miss_slot[1], cluster_miss_valid[1]}),
     .data_out(clamped[1])
@@ -646,7 +646,7 @@ module yamuna_ic (
   // PARTITION 2
   clock_gate u_cluster_clock_gate_2 (
     .clk        (clk),
-    .enable     (cluster_clock_enable),
+    .enable     (cluster_clock_enable[2]),
     .test_enable(test_mode),
     .gated_clk  (cluster_clk[2])
   );
@@ -699,7 +699,7 @@ module yamuna_ic (
   clamp_cell #(
     .WIDTH(47)
   ) u_clamp_2 (
-    .enable  (clamp_enable),
+    .enable  (clamp_enable[2]),
     .data_in ({cluster_scan_out[2], cluster_status_idle[2], cluster_inval_done[2], cluster_miss_addr[2],
                cluster_miss_slot[2], cluster_miss_valid[2]}),
     .data_out(clamped[2])
@@ -708,7 +708,7 @@ module yamuna_ic (
   // PARTITION 3
   clock_gate u_cluster_clock_gate_3 (
     .clk        (clk),
-    .enable     (cluster_clock_enable),
+    .enable     (cluster_clock_enable[3]),
     .test_enable(test_mode),
     .gated_clk  (cluster_clk[3])
   );
@@ -761,7 +761,7 @@ module yamuna_ic (
   clamp_cell #(
     .WIDTH(47)
   ) u_clamp_3 (
-    .enable  (clamp_enable),
+    .enable  (clamp_enable[3]),
     .data_in ({cluster_scan_out[3], cluster_status_idle[3], cluster_inval_done[3], cluster_miss_addr[3],
                cluster_miss_slot[3], cluster_miss_valid[3]}),
     .data_out(clamped[3])
@@ -770,7 +770,7 @@ module yamuna_ic (
   // PARTITION 4
   clock_gate u_cluster_clock_gate_4 (
     .clk        (clk),
-    .enable     (cluster_clock_enable),
+    .enable     (cluster_clock_enable[4]),
     .test_enable(test_mode),
     .gated_clk  (cluster_clk[4])
   );
@@ -823,7 +823,7 @@ module yamuna_ic (
   clamp_cell #(
     .WIDTH(47)
   ) u_clamp_4 (
-    .enable  (clamp_enable),
+    .enable  (clamp_enable[4]),
     .data_in ({cluster_scan_out[4], cluster_status_idle[4], cluster_inval_done[4], cluster_miss_addr[4],
                cluster_miss_slot[4], cluster_miss_valid[4]}),
     .data_out(clamped[4])
@@ -832,7 +832,7 @@ module yamuna_ic (
   // PARTITION 5
   clock_gate u_cluster_clock_gate_5 (
     .clk        (clk),
-    .enable     (cluster_clock_enable),
+    .enable     (cluster_clock_enable[5]),
     .test_enable(test_mode),
     .gated_clk  (cluster_clk[5])
   );
@@ -885,7 +885,7 @@ module yamuna_ic (
   clamp_cell #(
     .WIDTH(47)
   ) u_clamp_5 (
-    .enable  (clamp_enable),
+    .enable  (clamp_enable[5]),
     .data_in ({cluster_scan_out[5], cluster_status_idle[5], cluster_inval_done[5], cluster_miss_addr[5],
                cluster_miss_slot[5], cluster_miss_valid[5]}),
     .data_out(clamped[5])
