@@ -406,7 +406,7 @@ def fan_in_cone(connectivity, net):
 # CHECKS
 def check(connectivity, block_ports, top_ports):
     violations = []
-    clamp_enables = collections.Counter()
+    clamp_enables = collections.defaultdict(collections.Counter)
     clamp_of_pin = []
     used_clamps = set()
     fetch_pins = 0
@@ -447,26 +447,37 @@ def check(connectivity, block_ports, top_ports):
                     if clamp:
                         used_clamps.add(clamp)
                         enable = trace_enable_root(connectivity, connectivity.net_of(clamp, "B"))
-                        clamp_enables[enable] += 1
-                        clamp_of_pin.append((pin_name, clamp, enable))
+                        clamp_enables[number][enable] += 1
+                        clamp_of_pin.append((number, pin_name, clamp, enable))
 
     # Clamp enable
-    enable = None
-    inverted = False
-    if clamp_enables:
-        enable, inverted = clamp_enables.most_common(1)[0][0]
-        for pin_name, clamp, root in clamp_of_pin:
-            if root[0] is None:
-                violations.append(f"{pin_name}: clamp {clamp} input B is tied or unconnected")
-            elif root != (enable, inverted):
-                parity = "odd" if root[1] else "even"
-                violations.append(f"{pin_name}: clamp {clamp} input B comes from {describe(root[0])} through an {parity} "
-                                  f"number of inverters, unlike the other clamps")
+    # Each partition's clamps share one enable, a power sequencer register beside the partition, opened by
+    # test_mode.
+    enables = {}
+    for number, counter in clamp_enables.items():
+        enables[number] = counter.most_common(1)[0][0]
+    for number, pin_name, clamp, root in clamp_of_pin:
+        if root[0] is None:
+            violations.append(f"{pin_name}: clamp {clamp} input B is tied or unconnected")
+        elif root != enables[number]:
+            parity = "odd" if root[1] else "even"
+            violations.append(f"{pin_name}: clamp {clamp} input B comes from {describe(root[0])} through an {parity} "
+                              f"number of inverters, unlike the partition's other clamps")
+    for number, (enable, inverted) in sorted(enables.items()):
+        if enable is None:
+            continue
         registers, ports = fan_in_cone(connectivity, enable)
         if "test_mode" not in ports:
-            violations.append(f"clamp enable {enable}: test_mode is not in its input cone")
+            violations.append(f"clamp enable {enable} of u_cluster_{number}: test_mode is not in its input cone")
         if not any(under(register, "u_power_sequencer") for register in registers):
-            violations.append(f"clamp enable {enable}: no power sequencer register in its input cone")
+            violations.append(f"clamp enable {enable} of u_cluster_{number}: no power sequencer register in its input cone")
+    if len({enable for enable, inverted in enables.values()} - {None}) not in (0, 1, PARTITIONS):
+        violations.append(f"clamp enables: {len(enables)} partitions share {len(set(enables.values()))} enables, "
+                          f"expected one or one for each partition")
+    enable = None
+    inverted = False
+    if enables:
+        enable, inverted = enables[min(enables)]
 
     # Clamp cells that clamp nothing
     for name, (cell, pins) in connectivity.instances.items():
