@@ -380,26 +380,28 @@ def trace_enable_root(connectivity, net):
 def fan_in_cone(connectivity, net):
     registers = set()
     ports = set()
-    frontier = [net]
+    # Buffers and inverters, which repair strings along long nets, do not count toward the depth.
+    frontier = [(net, 0)]
     seen = {net}
-    for _ in range(CONE_DEPTH):
-        following = []
-        for current in frontier:
-            for driver, pin in connectivity.drivers.get(current, []):
-                if driver == "port":
-                    ports.add(pin)
-                    continue
-                cell, pins = connectivity.instances[driver]
-                if REGISTER_CELL.match(cell) or cell == PARTITION_CELL:
-                    registers.add(driver)
-                    continue
-                for input_pin, bits in pins.items():
-                    for index in range(len(bits)):
-                        source = connectivity.net_of(driver, input_pin, index)
-                        if source and source not in seen and (driver, input_pin) in connectivity.loads.get(source, []):
-                            seen.add(source)
-                            following.append(source)
-        frontier = following
+    while frontier:
+        current, depth = frontier.pop()
+        for driver, pin in connectivity.drivers.get(current, []):
+            if driver == "port":
+                ports.add(pin)
+                continue
+            cell, pins = connectivity.instances[driver]
+            if REGISTER_CELL.match(cell) or cell == PARTITION_CELL:
+                registers.add(driver)
+                continue
+            step = 0 if re.match(r"(BUF|INV|HB)", cell) else 1
+            if depth + step > CONE_DEPTH:
+                continue
+            for input_pin, bits in pins.items():
+                for index in range(len(bits)):
+                    source = connectivity.net_of(driver, input_pin, index)
+                    if source and source not in seen and (driver, input_pin) in connectivity.loads.get(source, []):
+                        seen.add(source)
+                        frontier.append((source, depth + step))
     return registers, ports
 
 
