@@ -27,9 +27,11 @@ set outside [at_mean_arrival core_clk]
 # FETCH PORTS
 set fetch_inputs [get_ports {fetch_req_valid* fetch_req_addr* fetch_rsp_ready*}]
 set fetch_outputs [get_ports {fetch_req_ready* fetch_rsp_valid* fetch_rsp_data* fetch_rsp_error*}]
-set_input_delay {*}$outside -max 360 $fetch_inputs
-set_input_delay {*}$outside -min 0 $fetch_inputs
-set_output_delay {*}$outside -max 360 $fetch_outputs
+set_input_delay {*}$outside -max 400 $fetch_inputs
+# The top has only its port buffer on these inputs and no room for hold buffers, so the partition holds
+# them against data up to 60 ps early, which covers the top's clock offset and derates.
+set_input_delay {*}$outside -min -60 $fetch_inputs
+set_output_delay {*}$outside -max 400 $fetch_outputs
 set_output_delay {*}$outside -min 0 $fetch_outputs
 
 # REFILL AND INVALIDATE INPUTS

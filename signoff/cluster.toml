@@ -24,6 +24,11 @@ name = "fakeram_32x46"
 model = ["tb/macros/fakeram_32x46.v"]
 lib = { slow = "build/cluster/lib/fakeram_32x46_signoff.lib", typical = "build/cluster/lib/fakeram_32x46_signoff.lib", fast = "build/cluster/lib/fakeram_32x46_signoff.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's clock gates take scan_en and its reset registers are scanned, so no partition logic reads test_mode; the port stays for the top's interface and the hand-off views"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
@@ -31,12 +36,13 @@ stage = "layout"
 reason = "scan flops and chains are put in by the layout flow, after synthesis"
 
 # PORT BUDGETS
-# Fetch ports get the top's 330 ps outside the top plus its fetch-port buffer, wire and clock offset.
+# Fetch ports get the top's 330 ps outside the top plus its fetch-port buffer, wire and clock offset. The
+# inputs are held against data 60 ps early, since the top has no room for hold buffers there.
 [[timing.port]]
 name = ["fetch_*"]
 modes = ["func"]
-input_ns = [0.0, 0.360]
-output_ns = [0.0, 0.360]
+input_ns = [-0.060, 0.400]
+output_ns = [0.0, 0.400]
 
 # Refill and invalidation inputs come from a spine register beside the partition.
 [[timing.port]]
