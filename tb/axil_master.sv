@@ -68,6 +68,8 @@ module axil_master
   int unsigned axi_cycle;
   int reset_cycles;
   int core_reset_cycles;
+  bit reset_seen;                 // outputs are unknown until the first reset
+  bit checking;
   bit b_held;
   bit r_held;
   logic [1:0] held_bresp;
@@ -90,6 +92,7 @@ module axil_master
     axi_cycle = 0;
     reset_cycles = 0;
     core_reset_cycles = 0;
+    reset_seen = 0;
     b_held = 0;
     r_held = 0;
     awvalid_q = 0;
@@ -107,28 +110,30 @@ module axil_master
     axi_cycle = axi_cycle + 1;
     reset_cycles = rst_n ? 0 : reset_cycles + 1;
     core_reset_cycles = core_in_reset ? core_reset_cycles + 1 : 0;
+    reset_seen = reset_seen || !rst_n;
+    checking = rst_n && reset_seen;
 
     // PROTOCOL CHECKS
     if (reset_cycles >= 4 && (awready || wready || arready || bvalid || rvalid))
       fail($sformatf("AXI4-Lite ready or valid output high %0d cycles into rst_axi_n", reset_cycles));
-    if (rst_n && core_reset_cycles >= 4 && (awready || wready || arready))
+    if (checking && core_reset_cycles >= 4 && (awready || wready || arready))
       fail("AXI4-Lite ready output high while the core domain is in reset");
-    if (rst_n && b_held && !(bvalid && bresp == held_bresp))
+    if (checking && b_held && !(bvalid && bresp == held_bresp))
       fail("axi_bvalid or axi_bresp changed before the response was taken");
-    if (rst_n && r_held && !(rvalid && rresp == held_rresp && rdata == held_rdata))
+    if (checking && r_held && !(rvalid && rresp == held_rresp && rdata == held_rdata))
       fail("axi_rvalid, axi_rresp or axi_rdata changed before the response was taken");
-    b_held = rst_n && bvalid && !bready;
-    r_held = rst_n && rvalid && !rready;
+    b_held = checking && bvalid && !bready;
+    r_held = checking && rvalid && !rready;
     held_bresp = bresp;
     held_rresp = rresp;
     held_rdata = rdata;
-    if (rst_n && bvalid && !write_answer_phase)
+    if (checking && bvalid && !write_answer_phase)
       fail("axi_bvalid without a write in progress");
-    if (rst_n && rvalid && !read_answer_phase)
+    if (checking && rvalid && !read_answer_phase)
       fail("axi_rvalid without a read in progress");
-    if (rst_n && bvalid && bresp != 2'b00 && bresp != 2'b10)
+    if (checking && bvalid && bresp != 2'b00 && bresp != 2'b10)
       fail($sformatf("axi_bresp %b", bresp));
-    if (rst_n && rvalid && rresp != 2'b00 && rresp != 2'b10)
+    if (checking && rvalid && rresp != 2'b00 && rresp != 2'b10)
       fail($sformatf("axi_rresp %b", rresp));
 
     if (!rst_n) begin

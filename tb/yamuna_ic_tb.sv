@@ -1847,6 +1847,9 @@ module yamuna_ic_tb;
       end
     end
 
+    // Straight-line code up to the last word of the address space
+    end_of_address_space();
+
     // An entry with REGION_VALID clear maps nothing. Each entry in turn gets a range of its own with
     // VALID clear, and a demand fetch there answers with an error and makes no DMA request.
     for (int r = 0; r < REGIONS; r++) begin
@@ -1868,6 +1871,104 @@ module yamuna_ic_tb;
         fail($sformatf("fetch in region %0d with REGION_VALID clear did not answer with an error", r));
       if (dma.requests_for(58'h7_0000_0000, -1, requests_before) != 0)
         fail($sformatf("fetch in region %0d with REGION_VALID clear made a DMA request", r));
+    end
+  endtask
+
+  // END OF THE ADDRESS SPACE
+  // Region 3 holds the last 256 lines and region 9 maps lines 0 and 1, so a prefetch that wrapped
+  // past line 3ffffff would show as a DMA request for region 9. Lines 0 and 1 belong to set 0 of
+  // banks 0 and 1, which hold two lines of region 3 each, so a way taken for a wrapped prefetch
+  // shows when those lines are read again. Partitions 3 to 5 run with region 9 cleared, where a
+  // wrapped prefetch would take its way for an error refill and make no DMA request.
+  localparam longint unsigned LAST_BASE = 26'h3ffff00;
+  localparam longint unsigned LAST_LINE = 26'h3ffffff;
+  localparam longint unsigned LAST_HOST = 58'h5_2000_0000;
+  localparam longint unsigned LOW_HOST = 58'h5_3000_0000;
+
+  task automatic end_of_address_space();
+    longint unsigned resident[4];
+    int from[CLUSTERS];
+    int low_from;
+    int errors_before[CORES];
+    resident = '{LAST_BASE, LAST_BASE + 128, LAST_BASE + 1, LAST_BASE + 129};
+    dma.latency_min = 8;
+    dma.latency_max = 30;
+    install_region(3, LAST_BASE, LAST_LINE, LAST_HOST, 0);
+    install_region(9, 26'h0000000, 26'h0000001, LOW_HOST, 0);
+    for (int half = 0; half < 2; half++) begin
+      int first;
+      first = 3 * half;
+      if (half == 1)
+        write_ok(12'h100 + 12'(9 * 32) + 12'h010, 0);
+      low_from = dma.requests.size();
+
+      // Both ways of set 0 in banks 0 and 1
+      for (int i = 0; i < 4; i++) begin
+        for (int p = first; p < first + 3; p++)
+          cores[4 * p + (p + 1) % 4].push_word(word_address(resident[i], 0));
+        wait_cores_idle(2000, "lines of set 0 below the end of the address space");
+        wait_dma_idle(2000, "lines of set 0 below the end of the address space");
+        wait_cycles(20);
+      end
+      for (int p = first; p < first + 3; p++) begin
+        from[p] = dma.requests.size();
+        for (int i = 0; i < 4; i++)
+          cores[4 * p + (p + 2) % 4].push_word(word_address(resident[i], 3));
+      end
+      wait_cores_idle(2000, "lines of set 0 read again");
+      wait_cycles(40);
+      for (int p = first; p < first + 3; p++)
+        for (int i = 0; i < 4; i++)
+          if (dma.requests_for(LAST_HOST + (resident[i] - LAST_BASE), p, from[p]) != 0)
+            fail($sformatf("partition %0d: line %h left set 0 before the end of the address space was read",
+                           p, resident[i]));
+
+      // Straight to the last word, into a loop over the last two lines, or to the end of the line
+      // before the last with responses held back
+      for (int p = first; p < first + 3; p++) begin
+        int c;
+        c = 4 * p + p % 4;
+        errors_before[c] = cores[c].error_responses;
+        case (p % 3)
+          0: cores[c].push_lines(LAST_LINE - 3, 4);
+          1: begin
+            cores[c].push_line(LAST_LINE - 4, 5, 15);
+            cores[c].push_lines(LAST_LINE - 3, 4);
+            for (int pass = 0; pass < 2; pass++)
+              cores[c].push_lines(LAST_LINE - 1, 2);
+          end
+          default: begin
+            cores[c].set_style(50, 20);
+            cores[c].push_lines(LAST_LINE - 3, 3);
+          end
+        endcase
+      end
+      wait_cores_idle(2000, "end of the address space");
+      wait_cycles(100);
+      wait_dma_idle(2000, "end of the address space");
+      set_core_style(100, 0);
+      for (int p = first; p < first + 3; p++) begin
+        int c;
+        c = 4 * p + p % 4;
+        if (cores[c].error_responses != errors_before[c])
+          fail($sformatf("core %0d: %0d error responses up to the end of the address space", c,
+                         cores[c].error_responses - errors_before[c]));
+      end
+      for (int l = 0; l < 2; l++)
+        if (dma.requests_for(LOW_HOST + longint'(l), -1, low_from) != 0)
+          fail($sformatf("line %0d fetched after straight-line code at the end of the address space", l));
+
+      // Set 0 still holds its four lines
+      for (int p = first; p < first + 3; p++)
+        for (int i = 0; i < 4; i++)
+          cores[4 * p + (p + 3) % 4].push_word(word_address(resident[i], 7));
+      wait_cores_idle(2000, "lines of set 0 after the end of the address space");
+      wait_cycles(40);
+      for (int p = first; p < first + 3; p++)
+        for (int i = 0; i < 4; i++)
+          if (dma.requests_for(LAST_HOST + (resident[i] - LAST_BASE), p, from[p]) != 0)
+            fail($sformatf("partition %0d: line %h left set 0 after straight-line code at the end of the address space",
+                           p, resident[i]));
     end
   endtask
 
