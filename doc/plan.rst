@@ -151,6 +151,28 @@ Every figure that rests on the SRAM timing is therefore an estimate.
 The register transfer between ``axi_clk`` and ``core_clk`` is a synchronous handshake between related
 clocks. It is timed as such and has no synchronizer.
 
+Clock trees
+~~~~~~~~~~~
+
+The top has two trees from ``clk``, built in this order.
+
+* The register tree feeds the top's own registers and clock gates. It is built by the tree builder on
+  the placed design and is balanced among the top's registers only.
+* The partition trunk runs from a root buffer beside the clock port along the top row of the south
+  strip, east and west. It has one buffer under each partition's clock pin, which feeds that partition's
+  clock gate and the next trunk buffer. Each gate stands under its partition's clock pin and drives the
+  pin through a buffer, since the kit's smallest gate gives a slow edge into the pin.
+
+A partition's registers sit the insertion delay of its timing view after its clock pin (about 300 ps at
+the slow corner). The flow therefore puts buffers ahead of each partition's gate until the six partitions
+are clocked within 20 ps of the latest, and then buffers ahead of the register tree until the mean arrival
+at the partitions' registers equals the mean arrival at the top's registers within 15 ps. The spine and
+miss-bus stages beside each partition are then clocked with that partition, and the port budgets, which
+count from the mean arrival at the top's registers, hold at the partition's pins. The gates' enables
+leave six copies of the power sequencer's clock-run register, and the clamps' enables six copies of its
+clamp-open register, one for each partition, so that no enable has to reach all six partitions in the
+cycle after the gate's early clock.
+
 Resets
 ------
 
@@ -398,10 +420,10 @@ uncertainty, 808 ps.
      - made of
      - left inside
    * - ``fetch_*``, inputs and outputs
-     - 360 ps
-     - 330 ps at the top's ports, 20 ps for the top's fetch-port buffer, 10 ps for the strip wire and the
-       clock offset
-     - 448 ps
+     - 400 ps
+     - 330 ps at the top's ports, 50 ps for the top's fetch-port buffer at the slow corner, 20 ps for the
+       strip wire and the clock offset
+     - 408 ps
    * - ``refill_*``, ``inval_valid``, ``inval_region``
      - 150 ps
      - 50 ps clock to output of the spine register, 60 ps of wire up to about 100 um, 40 ps of skew and
@@ -424,7 +446,10 @@ uncertainty, 808 ps.
 In ``scan_shift`` every port has 4000 ps, 40% of the 10 ns period.
 
 The fetch inputs end at the port registers, and the outputs start at the response register and from the
-registered ready state. The clamp's AND gate takes about 20 ps at light load and up to 45 ps into 5.8 fF,
+registered ready state. The top has no room for hold buffers on a fetch input, so the partition holds its
+fetch inputs against data that arrives up to 60 ps before its mean clock arrival (a minimum input delay
+of -60 ps). That covers the offset between the partition's clock and the top's, and the derates on their
+separate clock paths. The clamp's AND gate takes about 20 ps at light load and up to 45 ps into 5.8 fF,
 so a clamp that drives a long wire uses most of the 40 ps of skew and margin. The outputs that the
 partition reset gates start at the partition's own reset register (see the section Resets).
 

@@ -52,7 +52,7 @@ $(TOP_BUILD)/1_synth.md5: FORCE
 	$(call stamp,$(TOP_FILE_LIST) $(TOP_OWN_RTL) tools/synth.tcl $(TOP_SDC) $(TOP_CLUSTER_LIB),$(SYNTHESIS_RUN) $(THREADS))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.md5 $(TOP_BUILD)/lib/copied $(TOP_BUILD)/yamuna_ic_own.f
-	$(call top_stage,1_synth,$(SYNTHESIS_RUN) yamuna_ic $(TOP_BUILD)/yamuna_ic_own.f yamuna_ic $(TOP_SDC))
+	$(call top_stage,1_synth,$(SYNTHESIS_RUN) $(TOP_BUILD) $(TOP_BUILD)/yamuna_ic_own.f yamuna_ic $(TOP_SDC))
 
 # FLOORPLAN
 $(TOP_BUILD)/2_floorplan.md5: $(TOP_BUILD)/1_synth.v FORCE
@@ -76,18 +76,39 @@ TOP_SOURCES_ENV = $(TOP_ENV) GRID_DB=$(TOP_BUILD)/3_pdn.odb SOURCES_DIR=$(TOP_BU
 $(TOP_BUILD)/bumps/sources.toml: $(TOP_BUILD)/3_pdn.odb flow/yamuna_ic/bumps.tcl
 	$(call top_stage,3_bumps,env $(TOP_SOURCES_ENV) SOURCES_TOML=$@ $(LAYOUT_RUN) flow/yamuna_ic/bumps.tcl)
 
+# SCAN FLOPS
+$(TOP_BUILD)/3_scan.md5: $(TOP_BUILD)/3_pdn.odb FORCE
+	$(call stamp,$(TOP_BUILD)/3_pdn.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/scan.tcl flow/common/scan.tcl flow/common/kit.tcl,)
+
+$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_scan.md5
+	$(call top_stage,3_scan,env $(TOP_ENV) $(LAYOUT_RUN) flow/yamuna_ic/scan.tcl)
+
+$(TOP_BUILD)/3_scan.def: $(TOP_BUILD)/3_scan.odb
+
 # PLACEMENT
-$(TOP_BUILD)/4_place.md5: $(TOP_BUILD)/3_pdn.odb FORCE
-	$(call stamp,$(TOP_BUILD)/3_pdn.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/place.tcl flow/yamuna_ic/strip.tcl flow/common/kit.tcl $(TOP_SDC),)
+$(TOP_BUILD)/4_place.md5: $(TOP_BUILD)/3_scan.odb FORCE
+	$(call stamp,$(TOP_BUILD)/3_scan.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/place.tcl flow/yamuna_ic/strip.tcl flow/common/kit.tcl $(TOP_SDC),)
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.md5
 	$(call top_stage,4_place,env $(TOP_ENV) $(LAYOUT_RUN) flow/yamuna_ic/place.tcl)
 
 $(TOP_BUILD)/4_place.def: $(TOP_BUILD)/4_place.odb
 
+# SCAN CHAINS
+# SCAN_AVOID_LAST names the first stages of synchronizers, which must not end a chain.
+TOP_STITCH_SETTINGS = SCAN_AVOID_LAST='*sync*.stage_1*'
+
+$(TOP_BUILD)/4_stitch.md5: $(TOP_BUILD)/4_place.odb FORCE
+	$(call stamp,$(TOP_BUILD)/4_place.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/stitch.tcl flow/common/scan.tcl flow/common/kit.tcl,$(TOP_STITCH_SETTINGS))
+
+$(TOP_BUILD)/4_stitch.odb: $(TOP_BUILD)/4_stitch.md5
+	$(call top_stage,4_stitch,env $(TOP_ENV) $(TOP_STITCH_SETTINGS) $(LAYOUT_RUN) flow/yamuna_ic/stitch.tcl)
+
+$(TOP_BUILD)/4_stitch.def $(TOP_BUILD)/scan_chains.tsv: $(TOP_BUILD)/4_stitch.odb
+
 # CLOCK TREE
-$(TOP_BUILD)/5_cts.md5: $(TOP_BUILD)/4_place.odb FORCE
-	$(call stamp,$(TOP_BUILD)/4_place.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/cts.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
+$(TOP_BUILD)/5_cts.md5: $(TOP_BUILD)/4_stitch.odb FORCE
+	$(call stamp,$(TOP_BUILD)/4_stitch.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/cts.tcl flow/yamuna_ic/balance.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.md5
 	$(call top_stage,5_cts,env $(TOP_ENV) $(LAYOUT_RUN) flow/yamuna_ic/cts.tcl)
@@ -117,20 +138,57 @@ $(TOP_BUILD)/5_hold_shift_fast.odb: $(TOP_BUILD)/5_hold_shift_fast.md5
 
 # ROUTING
 $(TOP_BUILD)/6_route.md5: $(TOP_BUILD)/5_hold_shift_fast.odb FORCE
-	$(call stamp,$(TOP_BUILD)/5_hold_shift_fast.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/route.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
+	$(call stamp,$(TOP_BUILD)/5_hold_shift_fast.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/route.tcl flow/yamuna_ic/balance.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_route.md5
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.md5
 	$(call top_stage,6_route,env $(TOP_ENV) $(LAYOUT_RUN) flow/yamuna_ic/route.tcl)
+
+# ECO ON THE ROUTED TOP
+# Hold at the slow corner in the functional mode, then at the fast corner, each in a session of its own on
+# extracted wires. The second writes the final database.
+$(TOP_BUILD)/6_eco_slow.md5: $(TOP_BUILD)/6_route.odb FORCE
+	$(call stamp,$(TOP_BUILD)/6_route.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/eco.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
+
+$(TOP_BUILD)/6_eco_slow.odb: $(TOP_BUILD)/6_eco_slow.md5
+	$(call top_stage,6_eco_slow,env $(TOP_ENV) ECO_STAGE=6_eco_slow ECO_FROM=6_route ECO_CORNER=slow ECO_SDC=$(TOP_SDC) \
+	    $(LAYOUT_RUN) flow/yamuna_ic/eco.tcl)
+
+$(TOP_BUILD)/6_final.md5: $(TOP_BUILD)/6_eco_slow.odb FORCE
+	$(call stamp,$(TOP_BUILD)/6_eco_slow.odb $(TOP_CLUSTER_FAST_LIB) flow/yamuna_ic/eco.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.md5
+	$(call top_stage,6_eco_fast,env $(TOP_ENV) ECO_STAGE=6_final ECO_FROM=6_eco_slow ECO_CORNER=fast ECO_SDC=$(TOP_SDC) \
+	    ECO_FINAL=1 $(LAYOUT_RUN) flow/yamuna_ic/eco.tcl)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 
 $(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.def flow/yamuna_ic/picture.tcl
 	$(call top_stage,6_picture,env $(TOP_ENV) DEF=$(TOP_BUILD)/6_final.def IMAGE=$@ $(VIEWER_RUN) flow/yamuna_ic/picture.tcl)
 
+# GDS
+# The partitions come in as their own merged GDS, whose SRAMs stay empty cells.
+TOP_LEFS := $(CLUSTER_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,R L SL,$(CLUSTER_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(TOP_CLUSTER_LEF)
+TOP_CLUSTER_GDS ?= build/cluster/6_final.gds
+
+$(TOP_BUILD)/yamuna_ic.lyt: $(CLUSTER_PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(abspath $(TOP_LEFS)),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/yamuna_ic.lyt $(TOP_CLUSTER_GDS)
+	$(call top_stage,6_gds,env GDS_ALLOW_EMPTY='fakeram_.*' $(KLAYOUT) -zz -rd design_name=yamuna_ic \
+	    -rd in_def=$(TOP_BUILD)/6_final.def -rd in_files='$(CLUSTER_CELL_GDS) $(TOP_CLUSTER_GDS)' -rd seal_file= \
+	    -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/yamuna_ic.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+# PARASITICS
+# One session for each corner, from the routed database on the partition's abstract.
+$(TOP_BUILD)/6_final_%.spef: $(TOP_BUILD)/6_final.odb flow/yamuna_ic/extract.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl
+	$(call top_stage,7_extract_$*,env $(TOP_ENV) CORNER=$* SPEF=$@ $(LAYOUT_RUN) flow/yamuna_ic/extract.tcl)
+
 # DROP ESTIMATE
 # Static drop of the placed top with estimated currents, before the grid is frozen.
-$(TOP_BUILD)/reports/ir_estimate.csv: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/bumps/sources.toml scripts/ir_estimate.tcl
-	$(call top_stage,4_ir_estimate,env $(TOP_ENV) PLACED_DB=$(TOP_BUILD)/4_place.odb SOURCES_DIR=$(TOP_BUILD)/bumps \
+$(TOP_BUILD)/reports/ir_estimate.csv: $(TOP_BUILD)/4_stitch.odb $(TOP_BUILD)/bumps/sources.toml scripts/ir_estimate.tcl
+	$(call top_stage,4_ir_estimate,env $(TOP_ENV) PLACED_DB=$(TOP_BUILD)/4_stitch.odb SOURCES_DIR=$(TOP_BUILD)/bumps \
 	    REPORT=$@ $(LAYOUT_RUN) scripts/ir_estimate.tcl)
 
 # PICTURE
@@ -138,16 +196,20 @@ $(TOP_BUILD)/4_place.png: $(TOP_BUILD)/4_place.def flow/yamuna_ic/picture.tcl
 	$(call top_stage,4_picture,env $(TOP_ENV) DEF=$(TOP_BUILD)/4_place.def IMAGE=$@ $(VIEWER_RUN) flow/yamuna_ic/picture.tcl)
 
 # CHECKS
-.PHONY: yamuna_ic yamuna_ic-synth yamuna_ic-floorplan yamuna_ic-pdn yamuna_ic-place yamuna_ic-cts yamuna_ic-route \
-    yamuna_ic-ir yamuna_ic-picture yamuna_ic-sources yamuna_ic-check yamuna_ic-early yamuna_ic-design clean-yamuna_ic
+.PHONY: yamuna_ic yamuna_ic-synth yamuna_ic-floorplan yamuna_ic-pdn yamuna_ic-place yamuna_ic-cts yamuna_ic-route yamuna_ic-gds \
+    yamuna_ic-scan yamuna_ic-stitch yamuna_ic-eco yamuna_ic-ir yamuna_ic-picture yamuna_ic-sources yamuna_ic-check yamuna_ic-early yamuna_ic-design clean-yamuna_ic
 
-yamuna_ic: yamuna_ic-route yamuna_ic-picture yamuna_ic-ir yamuna_ic-check
+yamuna_ic: yamuna_ic-route yamuna_ic-eco yamuna_ic-gds yamuna_ic-picture yamuna_ic-ir yamuna_ic-check
 yamuna_ic-synth: $(TOP_BUILD)/1_synth.v
 yamuna_ic-floorplan: $(TOP_BUILD)/2_floorplan.odb
 yamuna_ic-pdn: $(TOP_BUILD)/3_pdn.odb
+yamuna_ic-scan: $(TOP_BUILD)/3_scan.odb
 yamuna_ic-place: $(TOP_BUILD)/4_place.odb
+yamuna_ic-stitch: $(TOP_BUILD)/4_stitch.odb
 yamuna_ic-cts: $(TOP_BUILD)/5_cts.odb
-yamuna_ic-route: $(TOP_BUILD)/6_final.odb
+yamuna_ic-route: $(TOP_BUILD)/6_route.odb
+yamuna_ic-eco: $(TOP_BUILD)/6_final.odb
+yamuna_ic-gds: $(TOP_BUILD)/6_final.gds
 yamuna_ic-ir: $(TOP_BUILD)/reports/ir_estimate.csv
 yamuna_ic-picture: $(TOP_BUILD)/4_place.png $(TOP_BUILD)/6_final.png
 
@@ -158,8 +220,8 @@ yamuna_ic-check: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/bumps/sources.toml
 	env $(TOP_ENV) DEF=$(TOP_BUILD)/6_final.def $(VIEWER_RUN) scripts/check_top_floorplan.tcl
 	cmp $(TOP_BUILD)/bumps/sources.toml signoff/yamuna_ic.sources.toml
 
-yamuna_ic-early: $(TOP_BUILD)/4_place.def
-	$(SIGNOFF) run signoff/yamuna_ic.toml --early $(TOP_BUILD)/4_place.def
+yamuna_ic-early: $(TOP_BUILD)/4_stitch.def
+	$(SIGNOFF) run signoff/yamuna_ic.toml --early $(TOP_BUILD)/4_stitch.def
 
 yamuna_ic-design:
 	$(SIGNOFF) run signoff/yamuna_ic.toml --only lock,design

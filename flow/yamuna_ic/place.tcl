@@ -5,7 +5,7 @@ set_thread_count $::env(THREADS)
 read_kit $build/lib {}
 read_lef $::env(CLUSTER_LEF)
 read_liberty $::env(CLUSTER_LIB)
-read_db $build/3_pdn.odb
+read_db $build/3_scan.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 bar_cells 0
@@ -39,6 +39,56 @@ foreach clamp $clamps {
   }
 }
 puts "[llength $clamps] clamps placed under their partition pins"
+
+# PARTITION CLOCK GATES
+# Each partition's clock gate stands under the partition's clock pin, so the gated clock is a short wire and
+# the gate is the sink of the partition tree.
+set gates {}
+foreach k {0 1 2 3 4 5} {
+  set gate [$block findInst u_cluster_clock_gate_$k.u_icg]
+  set box [[[$block findInst u_cluster_$k] findITerm clk] getBBox]
+  $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $top_row_y
+  $gate setPlacementStatus FIRM
+  lappend gates $gate
+}
+
+# STAGES BESIDE THEIR PARTITIONS
+# Spine and miss-bus stages stand in the south strip under the partition that they serve, so that the
+# partition's pins see short wires. The power sequencer's copies of the clock and clamp enables are left to
+# the placer, since both their inputs and their outputs cross the strip.
+proc served_partition {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^u_(west|east)_stage_(\d)\.} $name -> side k]} {
+    return $k
+  }
+  if {[regexp {^g_miss_bus\[(\d)\]\.g_stage\[(\d)\]\.} $name -> k j]} {
+    return [expr {$k < 3 ? $k + $j : $k - $j}]
+  }
+  return -1
+}
+set strip_bottom [[lindex [$block getRows] 0] getBBox]
+set strip_bottom [$strip_bottom yMin]
+# The placer keeps other cells out of these boxes, so they are 60 um wide, at the partition's centre, and end
+# below the row of clamps. Partitions 2 and 3 stand beside the centre, where the stages need no box: boxes
+# there crowded the wires between the centre and the outer partitions until global routing overflowed, and
+# a box for their miss-bus stages alone spread the refill engine (setup -201 ps inside it).
+set half_width [expr {30 * $dbu}]
+foreach k {0 1 4 5} {
+  set box [[$block findInst u_cluster_$k] getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set stage_region($k) [odb::dbRegion_create $block stages_$k]
+  odb::dbBox_create $stage_region($k) [expr {$centre - $half_width}] $strip_bottom [expr {$centre + $half_width}] $top_row_y
+  $stage_region($k) setRegionType INCLUSIVE
+}
+set staged 0
+foreach inst [$block getInsts] {
+  set k [served_partition [$inst getName]]
+  if {[info exists stage_region($k)]} {
+    $stage_region($k) addInst $inst
+    incr staged
+  }
+}
+puts "$staged stage registers kept under their partitions"
 
 # GLOBAL PLACEMENT
 global_placement -skip_io -density 0.6
@@ -79,8 +129,8 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 puts "[adopt_fetch_cells] repair cells on fetch nets kept in the VDD_HPU strip"
-foreach clamp $clamps {
-  $clamp setPlacementStatus PLACED
+foreach inst [concat $clamps $gates] {
+  $inst setPlacementStatus PLACED
 }
 detailed_placement
 check_placement -verbose

@@ -27,6 +27,14 @@ global_route -congestion_report_file $build/reports/6_congestion.rpt
 # estimates, keeping the hold buffers. Test mode and the scan enable are let go of their case analysis while
 # the long nets are repaired.
 estimate_parasitics -global_routing
+
+# CLOCK BALANCE ON ROUTED ESTIMATES
+# The routed trees come out slower than their placement estimates, and not by the same amount, so the
+# partitions and the top's registers are balanced again.
+source [file dirname [info script]]/balance.tcl
+puts "[balance_trees -global_routing] clock buffers added at global route"
+
+estimate_parasitics -global_routing
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
@@ -65,8 +73,33 @@ puts "$moved cells of the strip moved to VDD_HPU after fill"
 detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
 check_placement -verbose
 
+# CLOCK BALANCE ON EXTRACTED WIRES
+# The estimates put the trunk's long wires on one layer, while the router takes the upper layers, so the
+# partitions come out early or late against the top's registers. Their balance is measured on extracted
+# wires and mended with delay buffers of about 33 ps each, which are then routed.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {[balance_counted 33]} {
+  remove_fillers
+  detailed_placement
+  filler_placement $fill
+  global_connect
+  foreach inst [$block getInsts] {
+    if {[lindex [$inst getLocation] 1] < $strip_bottom} continue
+    set pin [$inst findITerm VDD]
+    if {$pin ne "NULL" && [$pin getNet] ne $hpu} {
+      $pin connect $hpu
+    }
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
+  check_placement -verbose
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  puts [format "after the buffers: %s ps" [lmap lag [partition_lag] { format %.0f $lag }]]
+}
+
 # REPORTS
-estimate_parasitics -global_routing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set report $build/reports/6_route_timing.txt
 report_worst_slack -max > $report
 report_worst_slack -min >> $report
@@ -74,6 +107,4 @@ report_tns >> $report
 report_checks -path_delay max -group_path_count 3 -digits 1 >> $report
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
 
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/6_final.v
+write_db $build/6_route.odb
