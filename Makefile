@@ -23,7 +23,106 @@ cluster-final-equivalence: $(CLUSTER_BUILD)/6_final.v
 	$(call equivalence_check,$(CLUSTER_BUILD)/final,cluster,$(CLUSTER_NETLIST_LIBS),$(CLUSTER_RTL),$<,$(CLUSTER_BUILD)/1_synth_stages,clk,scan_en: 0,scan_out)
 
 yamuna_ic-final-equivalence: $(TOP_BUILD)/6_final.v
-	$(call equivalence_check,$(TOP_BUILD)/final,yamuna_ic,$(TOP_NETLIST_LIBS),$(TOP_OWN_RTL),$<,$(TOP_BUILD)/1_synth_stages,clk,scan_en: 0$(comma) test_mode: 0,)
+	$(call equivalence_check,$(TOP_BUILD)/final,yamuna_ic,$(TOP_NETLIST_LIBS),$(TOP_OWN_RTL),$<,$(TOP_BUILD)/1_synth_stages,clk,scan_en: 0$(comma) test_mode: 0,scan_out)
+
+# SCAN SHIFT SIMULATION
+# Test mode and the scan enable held high, a random pattern is shifted through every chain of the routed
+# partition, and of the routed top with its six partitions, and checked where it leaves each chain.
+SCAN_BUILD := build/scan
+SCAN_CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/6_final.v
+SCAN_CLUSTER_CHAINS ?= $(CLUSTER_BUILD)/scan_chains.tsv
+SCAN_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
+SCAN_TOP_CHAINS ?= $(TOP_BUILD)/scan_chains.tsv
+SCAN_SEED ?= 1
+SCAN_BENCH_FILES := tests/scan/scan_shift_checker.sv
+SCAN_CLUSTER_ARGS = +chains=$(SCAN_CLUSTER_CHAINS)
+SCAN_TOP_ARGS = +partition_chains=$(SCAN_CLUSTER_CHAINS) +partitions=6 +chains=$(SCAN_TOP_CHAINS)
+
+# Writes the file list of a run: $(1) folder, $(2) bench top, $(3) netlists
+define scan_files
+	@mkdir -p $(1)
+	@printf '%s\n' $(3) $(SRAM_MODELS) $(KIT_RVT_MODELS) $(wildcard $(CHECKS_BUILD)/cells/*.v) \
+	    $(SCAN_BENCH_FILES) tests/scan/$(2).sv > $(1)/files.f
+endef
+
+.PHONY: scan-sim scan-sim-cluster scan-sim-yamuna_ic scan-sim-fault
+
+scan-sim: scan-sim-cluster scan-sim-yamuna_ic
+
+scan-sim-cluster: $(CHECKS_BUILD)/cells/copied
+	$(call require,$(SCAN_CLUSTER_NETLIST) $(SCAN_CLUSTER_CHAINS))
+	$(call scan_files,$(SCAN_BUILD)/cluster,cluster_scan_tb,$(SCAN_CLUSTER_NETLIST))
+	set -o pipefail; $(call netlist_simulation,$(SCAN_BUILD)/cluster/files.f,cluster_scan_tb,$(SCAN_SEED)) \
+	    $(SCAN_CLUSTER_ARGS) 2>&1 | tee $(SCAN_BUILD)/cluster/sim.log
+
+scan-sim-yamuna_ic: $(CHECKS_BUILD)/cells/copied
+	$(call require,$(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_CLUSTER_NETLIST) $(SCAN_CLUSTER_CHAINS))
+	$(call scan_files,$(SCAN_BUILD)/yamuna_ic,yamuna_ic_scan_tb,$(SCAN_TOP_NETLIST) $(SCAN_CLUSTER_NETLIST))
+	set -o pipefail; $(call netlist_simulation,$(SCAN_BUILD)/yamuna_ic/files.f,yamuna_ic_scan_tb,$(SCAN_SEED)) \
+	    $(SCAN_TOP_ARGS) 2>&1 | tee $(SCAN_BUILD)/yamuna_ic/sim.log
+
+# A copy of each netlist with the scan input of one flop of chain 5 cut must fail on chain 5 alone: $(1)
+# folder, $(2) bench top, $(3) netlists, $(4) plusargs.
+define scan_fault
+	$(call scan_files,$(1),$(2),$(3))
+	@if $(call netlist_simulation,$(1)/files.f,$(2),$(SCAN_SEED)) $(4) > $(1)/sim.log 2>&1; then \
+	    echo "FAULT FAIL the scan run passed with a cut chain"; exit 1; \
+	fi
+	@grep -E '^SCAN chain|SCAN FAIL' $(1)/sim.log
+	@if grep -q 'SCAN FAIL .* in chains 5$$' $(1)/sim.log; then \
+	    echo "FAULT PASS the scan run failed on chain 5 alone"; \
+	else \
+	    echo "FAULT FAIL the scan run did not fail on chain 5 alone"; exit 1; \
+	fi
+endef
+
+scan-sim-fault: $(CHECKS_BUILD)/cells/copied
+	$(call require,$(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_CLUSTER_NETLIST) $(SCAN_CLUSTER_CHAINS))
+	scripts/scan_fault.sh $(SCAN_CLUSTER_NETLIST) $(SCAN_CLUSTER_CHAINS) $(SCAN_BUILD)/cluster_fault/cluster.v 5
+	$(call scan_fault,$(SCAN_BUILD)/cluster_fault,cluster_scan_tb,$(SCAN_BUILD)/cluster_fault/cluster.v,$(SCAN_CLUSTER_ARGS))
+	scripts/scan_fault.sh $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_BUILD)/yamuna_ic_fault/yamuna_ic.v 5
+	$(call scan_fault,$(SCAN_BUILD)/yamuna_ic_fault,yamuna_ic_scan_tb,$(SCAN_BUILD)/yamuna_ic_fault/yamuna_ic.v $(SCAN_CLUSTER_NETLIST),$(SCAN_TOP_ARGS))
+
+# FLAT TIMING
+# The top is timed with the partition's routed netlist and parasitics in each of its instances, in every mode
+# of the top at the slow and fast corners. A failing case keeps its report but leaves no stamp, so that it
+# runs again next time.
+FLAT_MODES := func func_hpu_off scan_shift
+FLAT_CORNERS := slow fast
+FLAT_STAMPS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(TOP_BUILD)/reports/flat_$(mode)_$(corner).pass))
+
+define flat_case
+$(TOP_BUILD)/reports/flat_$(1)_$(2).pass: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final_$(2).spef $(TOP_BUILD)/lib/copied \
+    $(CLUSTER_BUILD)/6_final.v $(CLUSTER_BUILD)/6_final_$(2).spef $(CLUSTER_BUILD)/lib/copied \
+    constraints/yamuna_ic_func.sdc constraints/yamuna_ic_$(1).sdc scripts/flat_timing.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@ $(TOP_BUILD)/reports/flat_$(1)_$(2).txt
+	$$(call top_stage,8_flat_$(1)_$(2),env FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) CLUSTER_BUILD=$(CLUSTER_BUILD) \
+	    THREADS=$(THREADS) MODE=$(1) CORNER=$(2) MODE_SDC=constraints/yamuna_ic_$(1).sdc \
+	    REPORT=$(TOP_BUILD)/reports/flat_$(1)_$(2).txt $(LAYOUT_RUN) scripts/flat_timing.tcl)
+	@touch $$@
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_case,$(mode),$(corner)))))
+
+# Every case runs, and the target fails if any of them does.
+.PHONY: flat-timing
+flat-timing:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(FLAT_STAMPS)
+
+# SIGN-OFF
+# Rebuilds both levels to GDS, runs the sign-off command on each, one at a time, and the project's own
+# checks. Run it as make -k signoff, so that every failure shows. Only SIGNOFF PASS at both levels passes
+# here: an open item that signoff/pending lists still fails this target.
+.PHONY: signoff signoff-cluster signoff-yamuna_ic
+signoff: CHECK_TOP_NETLIST = $(TOP_BUILD)/6_final.v
+signoff: CHECK_VT_DESIGNS = $(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def
+signoff: signoff-cluster signoff-yamuna_ic flat-timing scan-sim checks
+
+signoff-cluster signoff-yamuna_ic: signoff-%: %
+	@mkdir -p build/signoff
+	set -o pipefail; $(SIGNOFF) run signoff/$*.toml -j $(THREADS) --out build/signoff/$* | tee build/signoff/$*.log
+	tail -1 build/signoff/$*.log | grep -q 'SIGNOFF PASS'
 
 # CONTINUOUS INTEGRATION
 # Every check here fails on what signoff/pending does not list. Sign-off runs go one at a time. A project
@@ -46,12 +145,16 @@ ci-cluster: cluster cluster-final-equivalence
 	$(SIGNOFF) run signoff/cluster.toml --early $(CLUSTER_BUILD)/4_place.def -j $(THREADS) --out build/signoff/cluster.early
 
 ci-yamuna_ic: yamuna_ic
-	$(call listed_miss,yamuna_ic_equivalence,$(MAKE) yamuna_ic-final-equivalence)
-	$(call listed_miss,yamuna_ic_clamps,$(MAKE) check-clamps CHECK_TOP_NETLIST=$(TOP_BUILD)/6_final.v)
+	$(MAKE) yamuna_ic-final-equivalence
+	$(MAKE) check-clamps CHECK_TOP_NETLIST=$(TOP_BUILD)/6_final.v
 	$(MAKE) check-vt CHECK_VT_DESIGNS="$(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def"
 	python3 scripts/check_flow_results.py --level yamuna_ic \
-	    --timing $(TOP_BUILD)/reports/6_route_timing.txt --drc $(TOP_BUILD)/reports/6_route_drc.rpt
-	$(SIGNOFF) run signoff/yamuna_ic.toml --early $(TOP_BUILD)/4_place.def -j $(THREADS) --out build/signoff/yamuna_ic.early
+	    --timing $(TOP_BUILD)/reports/6_eco_slow_timing.txt $(TOP_BUILD)/reports/6_final_timing.txt \
+	    --drc $(TOP_BUILD)/reports/6_route_drc.rpt $(TOP_BUILD)/reports/6_eco_slow_drc.rpt \
+	    $(TOP_BUILD)/reports/6_final_drc.rpt
+	$(MAKE) scan-sim
+	$(call listed_miss,yamuna_ic_flat_timing,$(MAKE) flat-timing)
+	$(SIGNOFF) run signoff/yamuna_ic.toml --early $(TOP_BUILD)/4_stitch.def -j $(THREADS) --out build/signoff/yamuna_ic.early
 
 # PICTURES FOR THE RUN RECORDS
 runs/yamuna_ic_route.png: $(TOP_BUILD)/6_final.png

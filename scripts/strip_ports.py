@@ -11,7 +11,7 @@ def main():
 
     for port in ports:
         internal = port + "_internal"
-        text, count = re.subn(r"\b%s\b" % re.escape(port), internal, text)
+        text, count = re.subn(r"(?<!\.)\b%s\b" % re.escape(port), internal, text)
         if count == 0:
             sys.exit("strip_ports: no port %s in %s" % (port, source))
         text, count = re.subn(r"output(\s+\[[^\]]+\])?\s+%s\s*;" % re.escape(internal),
