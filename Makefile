@@ -135,8 +135,8 @@ endef
 ci: ci-function ci-cluster ci-yamuna_ic
 
 ci-function:
-	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/cluster.ci
-	$(SIGNOFF) run signoff/yamuna_ic.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/yamuna_ic.ci
+	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/cluster.ci
+	$(SIGNOFF) run signoff/yamuna_ic.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/yamuna_ic.ci
 
 ci-cluster: cluster cluster-final-equivalence
 	python3 scripts/check_flow_results.py --level cluster \

@@ -145,6 +145,15 @@ not here.
      - The range is kept while a backward branch stays inside it and replaced only when the stream leaves
        it. The unit records the last two distinct lines other than the current one.
      - Bench run ``+test=loop3``.
+   * - S7
+     - A DMA response with an ID that no request carries (cluster field 6 or 7) indexes the refill
+       engine's 24-entry tables past their end. The lookup index has no reset and can point past the end
+       before its first use.
+     - minor
+     - None in the RTL. ``dma_rsp_id`` carries only the ID of an outstanding request, and the value
+       read with the lookup index is used only with a valid lookup. The top's equivalence proof takes
+       reads past a table's end as don't-care.
+     - None. The bench's DMA responder returns only issued IDs.
 
 The Murphi models of the invalidation protocol and the refill pipeline (design plan, section Protocol
 model checking) found four more faults in the first rules. Each fix is a rule of the interface

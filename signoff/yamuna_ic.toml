@@ -40,6 +40,11 @@ cluster_typical_lib = "build/cluster/cluster_typical.lib"
 cluster_fast_lib = "build/cluster/cluster_fast.lib"
 
 # SCAN
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the registers are 32-bit words, and the interface specification has the interface ignore address bits [1:0]"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
