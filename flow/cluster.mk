@@ -68,7 +68,9 @@ $(CLUSTER_BUILD)/2_floorplan.odb: $(CLUSTER_BUILD)/2_floorplan.md5
 	$(call run_stage,2_floorplan,env $(CLUSTER_ENV) $(CLUSTER_FLOORPLAN_SETTINGS) $(LAYOUT_RUN) flow/cluster/floorplan.tcl)
 
 # POWER GRID
-CLUSTER_PDN_SETTINGS = MACRO_HALO=1.08 M5_PITCH=5.4 M6_PITCH=5.4
+# M5 straps every 1.62 um: at 5.4 um the M1 rail stubs beside the SRAM halos, fed from one side, dropped
+# 0.585% under a clock buffer, and at 2.7 um 0.357%, against the partition's 0.3%.
+CLUSTER_PDN_SETTINGS = MACRO_HALO=1.08 M5_PITCH=1.62 M6_PITCH=5.4
 
 $(CLUSTER_BUILD)/3_pdn.md5: $(CLUSTER_BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(CLUSTER_BUILD)/2_floorplan.odb flow/cluster/pdn.tcl flow/common/kit.tcl,$(CLUSTER_PDN_SETTINGS))

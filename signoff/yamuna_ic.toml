@@ -60,9 +60,9 @@ reason = "outside resets, each sampled by a two-flop synchronizer of its own clo
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "rst_axi_n"]
+from = ["rst_n"]
 modes = ["scan_shift"]
-reason = "test mode takes the resets around their synchronizers, so the tester drives them with scan_clk"
+reason = "test mode takes the core reset around its synchronizer, so the tester drives it with scan_clk"
 
 [[crossing]]
 scheme = "synchroniser"

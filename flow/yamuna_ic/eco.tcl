@@ -28,7 +28,7 @@ foreach k {0 1 2 3 4 5} {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 puts "[adopt_fetch_cells] repair cells on fetch nets kept in the VDD_HPU strip"
 detailed_placement
 check_placement -verbose

@@ -90,6 +90,19 @@ foreach inst [$block getInsts] {
 }
 puts "$staged stage registers kept under their partitions"
 
+# CLAMP ENABLES
+# The copies of clamp-open take their next state from the refill engine in the centre, and the placer
+# would pull each beside its partition's clamps, up to 570 um away. A small box at the centre holds them.
+set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set enable_region [odb::dbRegion_create $block clamp_enables]
+odb::dbBox_create $enable_region [expr {$die_centre - 10 * $dbu}] $strip_bottom [expr {$die_centre + 10 * $dbu}] $top_row_y
+$enable_region setRegionType INCLUSIVE
+foreach inst [$block getInsts] {
+  if {[string match u_power_sequencer.clamp_open* [string map {\\ {}} [$inst getName]]]} {
+    $enable_region addInst $inst
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -skip_io -density 0.6
 
