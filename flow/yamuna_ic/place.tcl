@@ -135,6 +135,13 @@ foreach pin [get_pins -of_objects [get_cells u_cluster_*] -filter "direction == 
   set_dont_touch [get_nets -of_objects $pin]
 }
 
+# FETCH INPUT NETS
+# The fetch-port input buffers drive the partition pins alone, as the clamp check requires, so no later
+# repair may put a cell on those nets either.
+foreach k {0 1 2 3 4 5} {
+  set_dont_touch [get_nets -of_objects [get_pins u_cluster_$k/fetch_*]]
+}
+
 # ELECTRICAL REPAIR
 # Test mode and the scan enable are held by case analysis, which would hide their long nets from repair. The
 # margins leave room for the slew that extracted wires add at the partitions' output pins.
