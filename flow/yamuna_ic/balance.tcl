@@ -91,7 +91,7 @@ proc balance_trees {estimate} {
 
 # On extracted wires a buffer cannot be timed before it is routed, so the buffers that each side needs are
 # counted from one extraction at a fixed delay per buffer. Returns the number of buffers added.
-proc balance_counted {step} {
+proc balance_counted {step {lead 0}} {
   set lags [partition_lag]
   puts [format "partition registers against top registers: %s ps" [lmap lag $lags { format %.0f $lag }]]
   set latest [tcl::mathfunc::max {*}$lags]
@@ -106,7 +106,7 @@ proc balance_counted {step} {
     lappend padded [expr {$lag + $count * $step}]
   }
   set_dont_touch [get_cells u_cluster_clock_gate_*]
-  set mean [expr {[tcl::mathop::+ {*}$padded] / [llength $padded]}]
+  set mean [expr {[tcl::mathop::+ {*}$padded] / [llength $padded] - $lead}]
   set port_net [get_nets -of_objects [get_ports clk]]
   foreach pin [get_pins -of_objects $port_net -filter "direction == input"] {
     if {[get_full_name $pin] ne "partition_clock_root/A"} {

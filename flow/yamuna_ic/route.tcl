@@ -76,9 +76,12 @@ check_placement -verbose
 # CLOCK BALANCE ON EXTRACTED WIRES
 # The estimates put the trunk's long wires on one layer, while the router takes the upper layers, so the
 # partitions come out early or late against the top's registers. Their balance is measured on extracted
-# wires and mended with delay buffers of about 33 ps each, which are then routed.
+# wires and mended with delay buffers of about 33 ps each, which are then routed. The partitions are set
+# 40 ps after the top's registers: sign-off found the fetch inputs up to 72 ps short and the fetch outputs
+# at least 104 ps in hand with the two balanced, and the partitions' own outputs into the miss-bus stages
+# all but one over 80 ps in hand.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-if {[balance_counted 33]} {
+if {[balance_counted 33 40]} {
   remove_fillers
   detailed_placement
   filler_placement $fill
