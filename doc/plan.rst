@@ -171,7 +171,16 @@ miss-bus stages beside each partition are then clocked with that partition, and 
 count from the mean arrival at the top's registers, hold at the partition's pins. The gates' enables
 leave six copies of the power sequencer's clock-run register, and the clamps' enables six copies of its
 clamp-open register, one for each partition, so that no enable has to reach all six partitions in the
-cycle after the gate's early clock.
+cycle after the gate's early clock. The clamp-open copies stand at the centre of the strip, next to the
+refill engine that sets their next state, and the clock-run copies are left to the placer.
+
+Scan
+~~~~
+
+The top's own flops form segment k of chain k behind chain k of ``u_cluster_0`` to ``u_cluster_5``, 540
+to 545 flops a segment, ordered by place. No segment ends on a synchronizer's first stage. All chains
+shift on ``scan_clk``, so they need no lockup latch, and hold in shift mode is repaired like any other.
+The constraints set no slew limit on clock paths, so the project has no script of its own for clock slew.
 
 Resets
 ------
@@ -534,3 +543,11 @@ Estimates to be replaced
 * The partition power and the IR figures, from the IR run on the floorplan and then from the workload's
   activity.
 * Every SRAM timing figure, which rests on a typical-only model.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 280b884, after the last changes that the routed top called for (a copy of
+the clock-run and clamp-open registers for each partition, and the region lookup's compare registered
+ahead of its lowest-match select). A later change to rtl/ needs a reason from a sign-off report, a review
+or a failing test, and names it in its commit message.
