@@ -108,7 +108,80 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - n/a
      - n/a
      - mutants 93.3% and 95% (partition), 86.7% and 80% (top)
+   * - cluster-full (cluster-signoff)
+     - bc217f3
+     - whole sign-off
+     - +33.3 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - 25 groups pass; gatesim and structure fail; IR 0.29%
+   * - bench-end-of-space
+     - b1543ab
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench 12 of 12; coverage 99.16/99.32% and 98.34/97.96%; mutants as ci-run
+   * - top-route-4 (top-clock-tree)
+     - 4cbdb14
+     - GDS, hold ECO
+     - -43.3 (sign-off, before the ECO); -57.8 (flow)
+     - -7,527 (sign-off)
+     - -10.2 (sign-off, before the ECO); +7.5 (flow, after)
+     - 0
+     - 0
+     - 39,696 top cells, SLVT 0%; partition views of cluster-full-2
+   * - cluster-full-2 (cluster-signoff)
+     - 054528c
+     - whole sign-off
+     - +14.0 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - 26 groups pass, IR 0.585%; 45,222 cells, SLVT 8.1%, 62% utilization routed
+   * - cluster-full-3 (cluster-signoff)
+     - fbdc9cf
+     - whole sign-off, SIGNOFF PASS
+     - +10.8 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - 27 groups pass, IR 0.15%; 44,618 cells, SLVT 6.2%, 61% utilization routed
+   * - top-route-5 (top-clock-tree, yamuna-ic-signoff)
+     - 00c88a4
+     - GDS, hold ECO, whole sign-off stopped after IR and bench
+     - -71.7 (sign-off)
+     - -23,390 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0
+     - 39,621 top cells; IR 0.57%
+   * - top-route-6 (top-clock-tree, yamuna-ic-signoff)
+     - 5ca5263
+     - GDS, hold ECO, whole sign-off
+     - -49.6 (sign-off)
+     - -5,439 (sign-off)
+     - +9.0 (sign-off)
+     - 0
+     - 0 router; sign-off DRC not finished
+     - 39,591 top cells, SLVT 0%
+   * - ci-run-2
+     - 5ca5263
+     - RTL to GDS at both levels, clean checkout
+     - see top-route-6 and cluster-full-3
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - mutants 96.7% and 95% (partition), 90% and 80% (top); 36 min 50 s
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
-record of the run that found the fault. The Murphi model runs are recorded in the plan's section on
+record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
+wrote for each level's last whole run. The Murphi model runs are recorded in the plan's section on
 protocol model checking.

@@ -1,0 +1,87 @@
+Whole sign-off of the top
+=========================
+
+Three whole runs of ``signoff run signoff/yamuna_ic.toml --record`` were started on the top this session,
+three jobs at a time, each on the partition views of its day.
+
+- yamuna-ic-full, on the layout of 7a7504f, was stopped at 54 minutes after the partition had been
+  rebuilt under it. It had found two faults of the configuration: the AXI address bits [1:0], which the
+  interface ignores, were not listed as unread inputs, and the crossing entry for shift mode named
+  ``rst_axi_n``, which has no crossing in that mode. Both were fixed before the next run.
+- yamuna-ic-full-2, on top-route-5 (00c88a4), was stopped after slack, IR and the bench to make room for
+  the layout below. It read setup -71.7 ps over 700 endpoints, all but two of them fetch inputs, with
+  hold met; IR 0.57% on VDD, 0.04% on VDD_HPU and 0.51% on VSS.
+- yamuna-ic-full-3, on top-route-6 (5ca5263), had passed or opened 26 groups after 2 h 15 min, three
+  jobs at a time beside the partition's run and the CI run, when it was stopped so that the work could
+  be committed. DRC (269 of
+  380 windows read) and mutants (106 runs) had not finished, so this run gives no verdict, and the top
+  has no sign-off DRC figure. The top's mutants were scored on the same RTL in ci-run-2 (90% and 80%).
+
+Yamuna-ic-full-3
+----------------
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  design       14 of 14 items passed
+    PASS  grid         9 of 9 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  power        3 of 3 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    OPEN  slack        52 of 54 items passed
+    PASS  corners      14 of 14 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       21 of 21 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  sdc          32 of 32 items passed
+
+Setup misses at the slow corner in func and func_hpu_off, 411 endpoints and -5.44 ns in all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - from, to
+     - endpoints
+     - worst
+   * - ``u_cluster_3/inval_done``, its first miss-bus stage
+     - 1
+     - -49.6 ps
+   * - fetch inputs into ``u_cluster_5``
+     - 127
+     - -38.4 ps
+   * - fetch inputs into ``u_cluster_1`` and ``u_cluster_4``
+     - 219
+     - -25.6 ps
+   * - fetch inputs into ``u_cluster_0``
+     - 63
+     - -16.3 ps
+   * - inside the refill engine (``dma_rsp_ready``)
+     - 1
+     - -1.2 ps
+
+Hold is met in every mode and corner, by 9.0 ps at the fast corner. IR drop, with the bump feed points of
+signoff/yamuna_ic.sources.toml, is 0.57% on VDD, 0.27% on VDD_HPU and 0.58% on VSS against the top's
+2.1%.
+
+Between full-2 and full-3 the last clock balance was set to clock the partitions 40 ps after the top's
+registers, since full-2 had the fetch inputs up to 72 ps short and the fetch outputs at least 104 ps in
+hand. The fetch outputs keep at least 70 ps now. The miss-bus path out of ``u_cluster_3`` went the other
+way, from -19.8 to -49.6 ps.
+
+In sign-off's extraction the outer partitions are clocked up to 40 ps earlier against the top's registers
+than in the flow's, where all six stand within 20 ps, so the balance that the flow reaches on its own
+extraction does not carry over in full.
