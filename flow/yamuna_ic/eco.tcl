@@ -35,24 +35,7 @@ check_placement -verbose
 global_route -end_incremental
 
 # FILL
-set fill {}
-foreach flavor {R L SL} {
-  foreach size {10 6 4 2 1} {
-    lappend fill DECAPx${size}_ASAP7_75t_$flavor
-  }
-  lappend fill FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
-filler_placement $fill
-global_connect
-set hpu [$block findNet VDD_HPU]
-set strip_bottom [[lindex [[$block findRegion hpu] getBoundaries] 0] yMin]
-foreach inst [$block getInsts] {
-  if {[lindex [$inst getLocation] 1] < $strip_bottom} continue
-  set pin [$inst findITerm VDD]
-  if {$pin ne "NULL" && [$pin getNet] ne $hpu} {
-    $pin connect $hpu
-  }
-}
+place_fill
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1

@@ -45,29 +45,7 @@ global_route -start_incremental
 global_route -end_incremental
 
 # FILL
-# Decaps take most of the free rows, which keeps the count of fill instances down. Fill in the fetch buffer
-# strip takes the switched rail like every other cell there.
-set fill {}
-foreach flavor {R L SL} {
-  foreach size {10 6 4 2 1} {
-    lappend fill DECAPx${size}_ASAP7_75t_$flavor
-  }
-  lappend fill FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
-filler_placement $fill
-global_connect
-set hpu [$block findNet VDD_HPU]
-set strip_bottom [[lindex [[$block findRegion hpu] getBoundaries] 0] yMin]
-set moved 0
-foreach inst [$block getInsts] {
-  if {[lindex [$inst getLocation] 1] < $strip_bottom} continue
-  set pin [$inst findITerm VDD]
-  if {$pin ne "NULL" && [$pin getNet] ne $hpu} {
-    $pin connect $hpu
-    incr moved
-  }
-}
-puts "$moved cells of the strip moved to VDD_HPU after fill"
+puts "[place_fill] cells of the strip moved to VDD_HPU after fill"
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
@@ -84,15 +62,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 if {[balance_counted 33 40]} {
   remove_fillers
   detailed_placement
-  filler_placement $fill
-  global_connect
-  foreach inst [$block getInsts] {
-    if {[lindex [$inst getLocation] 1] < $strip_bottom} continue
-    set pin [$inst findITerm VDD]
-    if {$pin ne "NULL" && [$pin getNet] ne $hpu} {
-      $pin connect $hpu
-    }
-  }
+  place_fill
   global_route -start_incremental
   global_route -end_incremental
   detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1

@@ -32,3 +32,30 @@ proc adopt_fetch_cells {} {
   }
   return $adopted
 }
+
+# Fills the free rows, decaps first, which keeps the count of fill instances down, and puts every cell of
+# the fetch buffer strip, fill included, on the switched rail. Returns the number of cells moved to it.
+proc place_fill {} {
+  set block [ord::get_db_block]
+  set fill {}
+  foreach flavor {R L SL} {
+    foreach size {10 6 4 2 1} {
+      lappend fill DECAPx${size}_ASAP7_75t_$flavor
+    }
+    lappend fill FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+  }
+  filler_placement $fill
+  global_connect
+  set hpu [$block findNet VDD_HPU]
+  set strip_bottom [[lindex [[$block findRegion hpu] getBoundaries] 0] yMin]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[lindex [$inst getLocation] 1] < $strip_bottom} continue
+    set pin [$inst findITerm VDD]
+    if {$pin ne "NULL" && [$pin getNet] ne $hpu} {
+      $pin connect $hpu
+      incr moved
+    }
+  }
+  return $moved
+}
