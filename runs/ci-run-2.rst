@@ -12,9 +12,9 @@ ended with exit 0 after 36 min 50 s, beside a whole sign-off run of the top on t
     PASS  mutants      2 of 2 items passed, 1012 s
     SIGNOFF PARTIAL yamuna_ic (not signed off): 5 passed; ...
     FLOORPLAN CHECK PASS
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ... (the partition)
+    Verdict: EQUIVALENT (exit 0): ... (equivalence check of the partition)
     FLOW RESULTS cluster PASS
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ... (the top)
+    Verdict: EQUIVALENT (exit 0): ... (equivalence check of the top)
     CLAMPS PASS 0 violation(s), 282 clamped partition outputs, 1608 fetch pins
     VT PASS SLVT share 0.00% of 39591 cells (limit 28%), build/yamuna_ic/6_final.def
     VT PASS SLVT share 6.21% of 44618 cells (limit 28%), build/cluster/6_final.def
