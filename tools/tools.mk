@@ -4,6 +4,7 @@ LAYOUT := laypnr
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 VIEWER := openroad
+EXTRACTOR := openroad
 SIGNOFF := signoff
 
 # Every run takes the same thread count, so that its results repeat exactly.
@@ -13,6 +14,8 @@ THREADS := 4
 SYNTHESIS_RUN = nice $(SYNTHESIS) tools/synth.tcl
 LAYOUT_RUN = nice $(LAYOUT) -exit
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit
+# Extraction of a routed DEF in the open tool, on one thread, as sign-off runs it.
+EXTRACTION_RUN = $(EXTRACTOR) -no_splash -no_init -threads 1 -exit
 
 # Four-state run of a netlist bench without timing: $(1) file list, $(2) bench top, $(3) seed
 netlist_simulation = nice $(SIMULATOR) sim -nospecify --threads $(THREADS) -f $(1) --top $(2) --seed $(3)
