@@ -90,6 +90,24 @@ foreach inst [$block getInsts] {
 }
 puts "$staged stage registers kept under their partitions"
 
+# The miss-bus stages of partitions 2 and 3, which have one stage each, would be pulled toward the refill
+# engine, up to 100 um from their partition, and the partition's invalidation-done output, which uses most
+# of the cycle inside the partition, would then miss setup at the stage. A box 10 um wide right under the
+# partition's miss pins holds each of these stages alone.
+foreach k {2 3} {
+  set pin_box [[[$block findInst u_cluster_$k] findITerm inval_done] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set miss_region [odb::dbRegion_create $block miss_stage_$k]
+  odb::dbBox_create $miss_region [expr {$pin_x - 5 * $dbu}] $strip_bottom [expr {$pin_x + 5 * $dbu}] $top_row_y
+  $miss_region setRegionType INCLUSIVE
+  foreach inst [$block getInsts] {
+    if {[string match "g_miss_bus\\\[$k\\\].*" [string map {\\ {}} [$inst getName]]]} {
+      $miss_region addInst $inst
+    }
+  }
+  puts "[llength [$miss_region getRegionInsts]] registers of miss-bus stage $k kept under its pins"
+}
+
 # CLAMP ENABLES
 # The copies of clamp-open take their next state from the refill engine in the centre, and the placer
 # would pull each beside its partition's clamps, up to 570 um away. A small box at the centre holds them.
@@ -114,14 +132,14 @@ place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_t
 global_placement -timing_driven -density 0.6
 
 # PORT BUFFERS
-# The fetch ports have their buffers in the RTL. The clamps on scan_out are held, so they are let go while the
-# ports get their buffers. Port buffering skips inputs under case analysis, so test mode and the scan enable
-# get theirs one by one.
+# The fetch ports have their buffers in the RTL, and their nets take no cell from here on: the fetch inputs'
+# hold is set by the partitions' clock balance, and a hold buffer there would take the setup budget. The
+# clamps on scan_out are held, so they are let go while the ports get their buffers. Port buffering skips
+# inputs under case analysis, so test mode and the scan enable get theirs one by one.
 estimate_parasitics -placement
 unset_dont_touch [get_cells u_clamp_*]
 set_dont_touch [get_nets -of_objects [get_ports fetch_*]]
 buffer_ports -inputs -outputs
-unset_dont_touch [get_nets -of_objects [get_ports fetch_*]]
 set_dont_touch [get_cells u_clamp_*]
 foreach name {test_mode scan_en} {
   insert_buffer -net [[[$block findBTerm $name] getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R \
