@@ -28,7 +28,7 @@ endef
 
 TOP_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_COMMON=flow/common BUILD_DIR=$(TOP_BUILD) THREADS=$(THREADS) \
     SDC_FILE=$(TOP_SDC) CLUSTER_LEF=$(TOP_CLUSTER_LEF) CLUSTER_LIB=$(TOP_CLUSTER_LIB) \
-    CLUSTER_FAST_LIB=$(TOP_CLUSTER_FAST_LIB)
+    CLUSTER_FAST_LIB=$(TOP_CLUSTER_FAST_LIB) EXTRACTION_RUN="$(EXTRACTION_RUN)"
 
 # LIBRARIES
 # Run-time copies of the slow-corner Liberty, unpacked, with the partition's view as cluster.lib.
@@ -138,7 +138,7 @@ $(TOP_BUILD)/5_hold_shift_fast.odb: $(TOP_BUILD)/5_hold_shift_fast.md5
 
 # ROUTING
 $(TOP_BUILD)/6_route.md5: $(TOP_BUILD)/5_hold_shift_fast.odb FORCE
-	$(call stamp,$(TOP_BUILD)/5_hold_shift_fast.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/route.tcl flow/yamuna_ic/balance.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
+	$(call stamp,$(TOP_BUILD)/5_hold_shift_fast.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/route.tcl flow/yamuna_ic/balance.tcl flow/yamuna_ic/fetch_hold.tcl flow/yamuna_ic/extract_def.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
 
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.md5
 	$(call top_stage,6_route,env $(TOP_ENV) $(LAYOUT_RUN) flow/yamuna_ic/route.tcl)
@@ -147,14 +147,14 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.md5
 # Hold at the slow corner in the functional mode, then at the fast corner, each in a session of its own on
 # extracted wires. The second writes the final database.
 $(TOP_BUILD)/6_eco_slow.md5: $(TOP_BUILD)/6_route.odb FORCE
-	$(call stamp,$(TOP_BUILD)/6_route.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/eco.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
+	$(call stamp,$(TOP_BUILD)/6_route.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/eco.tcl flow/yamuna_ic/extract_def.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
 
 $(TOP_BUILD)/6_eco_slow.odb: $(TOP_BUILD)/6_eco_slow.md5
 	$(call top_stage,6_eco_slow,env $(TOP_ENV) ECO_STAGE=6_eco_slow ECO_FROM=6_route ECO_CORNER=slow ECO_SDC=$(TOP_SDC) \
 	    $(LAYOUT_RUN) flow/yamuna_ic/eco.tcl)
 
 $(TOP_BUILD)/6_final.md5: $(TOP_BUILD)/6_eco_slow.odb FORCE
-	$(call stamp,$(TOP_BUILD)/6_eco_slow.odb $(TOP_CLUSTER_FAST_LIB) flow/yamuna_ic/eco.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
+	$(call stamp,$(TOP_BUILD)/6_eco_slow.odb $(TOP_CLUSTER_FAST_LIB) flow/yamuna_ic/eco.tcl flow/yamuna_ic/extract_def.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.md5
 	$(call top_stage,6_eco_fast,env $(TOP_ENV) ECO_STAGE=6_final ECO_FROM=6_eco_slow ECO_CORNER=fast ECO_SDC=$(TOP_SDC) \

@@ -21,3 +21,45 @@ proc read_views {lib_dir corner} {
   }
   read_liberty [expr {$corner eq "slow" ? $::env(CLUSTER_LIB) : $::env(CLUSTER_FAST_LIB)}]
 }
+
+# Extracts the routed wires and times with them. The extraction runs in the open tool from a DEF, as sign-off's
+# does: the layout tool's own extraction gave the long clock trunk about 15% less coupling capacitance, so
+# the partitions' clocks came out 15 ps later in sign-off than in the flow at the fast corner. The
+# constraints are read again after it, as sign-off does, so that the port budgets count from the register
+# nearest the mean arrival on extracted clock wires.
+set ::extract_script [file dirname [file normalize [info script]]]/extract_def.tcl
+proc read_extraction {spef sdc} {
+  set def [file rootname $spef]_extract.def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec {*}$::env(EXTRACTION_RUN) $::extract_script >& [file rootname $spef]_extract.log
+  file delete $def
+  read_spef $spef
+  read_constraints $sdc
+}
+
+# Reads the constraints with the clocks propagated. The layout tool times an output delay against its
+# reference register's early arrival, where sign-off takes the late one, as it does for input delays. Each
+# maximum output delay that counts from a register is set again less that register's spread between late
+# and early arrival, so that the flow's setup slack at those outputs is sign-off's.
+proc read_constraints {sdc} {
+  set ::output_delays {}
+  rename ::set_output_delay ::constraint_output_delay
+  proc ::set_output_delay {args} {
+    lappend ::output_delays $args
+    ::constraint_output_delay {*}$args
+  }
+  read_sdc $sdc
+  rename ::set_output_delay {}
+  rename ::constraint_output_delay ::set_output_delay
+  set_propagated_clock [all_clocks]
+  foreach call $::output_delays {
+    set reference [lsearch -exact $call -reference_pin]
+    set max [lsearch -exact $call -max]
+    if {$reference < 0 || $max < 0} continue
+    set pin [lindex $call $reference+1]
+    set spread [expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}]
+    set_output_delay {*}[lreplace $call $max+1 $max+1 [expr {[lindex $call $max+1] - $spread}]]
+  }
+}

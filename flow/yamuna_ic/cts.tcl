@@ -7,7 +7,9 @@ read_views $build/lib slow
 read_db $build/4_stitch.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
-bar_cells 0
+# Timing repair may take SLVT cells for the centre logic's long paths, whose share of the cells stays far
+# under the specification's 28%.
+bar_cells 1
 source [file dirname [info script]]/strip.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
@@ -127,8 +129,7 @@ puts [format "divider %s on %s: axi_clk lags core_clk by %.0f ps, %.0f ps before
 # PORT BUDGETS
 # Port delays count from the mean arrival at the registers, which exists only now, so the constraints are read
 # again with the tree built.
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_constraints $::env(SDC_FILE)
 
 # REPAIR
 estimate_parasitics -placement

@@ -11,7 +11,9 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-bar_cells 0
+# Timing repair may take SLVT cells for the centre logic's long paths, whose share of the cells stays far
+# under the specification's 28%.
+bar_cells 1
 source [file dirname [info script]]/strip.tcl
 
 set block [ord::get_db_block]
@@ -53,26 +55,36 @@ check_placement -verbose
 
 # CLOCK BALANCE ON EXTRACTED WIRES
 # The estimates put the trunk's long wires on one layer, while the router takes the upper layers, so the
-# partitions come out early or late against the top's registers. Their balance is measured on extracted
-# wires and mended with delay buffers of about 33 ps each, which are then routed. The partitions are set
-# 40 ps after the top's registers: sign-off found the fetch inputs up to 72 ps short and the fetch outputs
-# at least 104 ps in hand with the two balanced, and the partitions' own outputs into the miss-bus stages
-# all but one over 80 ps in hand.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-if {[balance_counted 33 40]} {
+# partitions come out early or late against the top's registers. On extracted wires each partition's clock
+# is moved by delay buffers until setup into it and out of it and hold at its fetch inputs leave the most
+# room, and the buffers that no partition needs come out of both trees. Each round routes the changed nets
+# again.
+set spef $build/6_route.spef
+read_extraction $spef $::env(SDC_FILE)
+for {set round 0} {$round < 3} {incr round} {
   remove_fillers
-  detailed_placement
-  place_fill
   global_route -start_incremental
+  set touched [balance_slack $spef]
+  if {![llength $touched]} {
+    global_route -end_incremental
+    place_fill
+    break
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_placement
   global_route -end_incremental
+  place_fill
   detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
   check_placement -verbose
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  puts [format "after the buffers: %s ps" [lmap lag [partition_lag] { format %.0f $lag }]]
+  read_extraction $spef $::env(SDC_FILE)
 }
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set report $build/reports/6_route_timing.txt
 report_worst_slack -max > $report
 report_worst_slack -min >> $report
