@@ -58,5 +58,8 @@ write_def $build/6_final.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/6_final.v
 
 # ROUTED TIMING
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# The timer keeps its estimates until the extraction comes back as SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final_report.spef
+read_spef $build/6_final_report.spef
 report_stage 6_final func

@@ -17,9 +17,12 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # PARASITICS
-# Placed stages are estimated, routed ones extracted.
+# Placed stages are estimated, routed ones extracted. The timer keeps its estimates until the extraction
+# comes back as SPEF.
 if {[string match 6_* $stage]} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $reports/${stage}_$::env(MODE).spef
+    read_spef $reports/${stage}_$::env(MODE).spef
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
