@@ -181,9 +181,10 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/yamuna_ic.lyt $(
 	    -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/yamuna_ic.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 # PARASITICS
-# One session for each corner, from the routed database on the partition's abstract.
-$(TOP_BUILD)/6_final_%.spef: $(TOP_BUILD)/6_final.odb flow/yamuna_ic/extract.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl
-	$(call top_stage,7_extract_$*,env $(TOP_ENV) CORNER=$* SPEF=$@ $(LAYOUT_RUN) flow/yamuna_ic/extract.tcl)
+# The final DEF on the partition's abstract is extracted as the route and ECO stages extract it. The kit has
+# a single set of extraction rules, so the files of both corners hold the same parasitics.
+$(TOP_BUILD)/6_final_%.spef: $(TOP_BUILD)/6_final.def flow/yamuna_ic/extract_def.tcl flow/common/kit.tcl $(TOP_CLUSTER_LEF)
+	$(call top_stage,7_extract_$*,env $(TOP_ENV) EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACTION_RUN) flow/yamuna_ic/extract_def.tcl)
 
 # DROP ESTIMATE
 # Static drop of the placed top with estimated currents, before the grid is frozen.
