@@ -70,7 +70,9 @@ add_pdn_stripe -grid hpu -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offse
 add_pdn_stripe -grid hpu -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid hpu -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid hpu -layers {M1 M2}
-add_pdn_connect -grid hpu -layers {M2 M7}
+# The stack from the fetch-buffer strip's M2 rails up to M7 takes the same cut pitch as the south strip's
+# M6 to M7 arrays, since its V6 cuts at the default pitch break the deck's V6 spacing.
+add_pdn_connect -grid hpu -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid hpu -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid hpu -layers {M8 M9} -cut_pitch 0.114
 
