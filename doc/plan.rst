@@ -164,13 +164,22 @@ The top has two trees from ``clk``, built in this order.
   pin through a buffer, since the kit's smallest gate gives a slow edge into the pin.
 
 A partition's registers sit the insertion delay of its timing view after its clock pin (about 300 ps at
-the slow corner). The flow therefore puts buffers ahead of each partition's gate until the six partitions
-are clocked within 20 ps of the latest, and then buffers ahead of the register tree until the mean arrival
-at the partitions' registers equals the mean arrival at the top's registers within 15 ps. The spine and
-miss-bus stages beside each partition are then clocked with that partition, and the port budgets, which
-count from the mean arrival at the top's registers, hold at the partition's pins. The gates' enables
-leave six copies of the power sequencer's clock-run register, and the clamps' enables six copies of its
-clamp-open register, one for each partition, so that no enable has to reach all six partitions in the
+the slow corner). On placement and global-route estimates the flow puts buffers ahead of each partition's
+gate until the six partitions are clocked within 20 ps of the latest, and then buffers ahead of the register
+tree until the mean arrival at the partitions' registers equals the mean arrival at the top's registers
+within 15 ps. The repairs of those stages then see clocks near their final place.
+
+The last balance is made on the routed top, extracted as sign-off extracts it. Each partition's clock is
+moved by whole delay buffers (about 35 ps at the slow corner and 19 ps at the fast one) to the place that
+leaves the most slack in the least of three figures: setup into the partition and setup out of it at the
+slow corner, and hold at its fetch inputs at the fast corner. The fetch inputs take no hold buffer at the
+top, because a buffer there spends the setup budget of the same path, so their hold rests on this balance
+alone. Buffers that no partition needs come out of both trees, so the partition that needs the least delay
+has none ahead of its gate. On the top of 5aeb23f the register tree kept 8 of its 13 delay buffers and the
+partitions' gates kept 0 to 6.
+
+The gates' enables leave six copies of the power sequencer's clock-run register, and the clamps' enables six
+copies of its clamp-open register, one for each partition, so that no enable has to reach all six partitions in the
 cycle after the gate's early clock. The clamp-open copies stand at the centre of the strip, next to the
 refill engine that sets their next state, and the clock-run copies are left to the placer.
 
@@ -461,6 +470,10 @@ of -60 ps). That covers the offset between the partition's clock and the top's, 
 separate clock paths. The clamp's AND gate takes about 20 ps at light load and up to 45 ps into 5.8 fF,
 so a clamp that drives a long wire uses most of the 40 ps of skew and margin. The outputs that the
 partition reset gates start at the partition's own reset register (see the section Resets).
+
+The 60 um of wire in the miss budget holds only if the first miss-bus stage stands near the partition's
+miss pins. Partitions 2 and 3 have one stage each, which the placer pulled up to 100 um toward the refill
+engine, so those two stages are held in a box 10 um wide under their partition's pins.
 
 Power grid, layers and IR drop
 ------------------------------
