@@ -180,6 +180,42 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0
      - mutants 96.7% and 95% (partition), 90% and 80% (top); 36 min 50 s
+   * - top-route-7 (top-timing-closure)
+     - 5aeb23f
+     - GDS, clock balance and ECO on sign-off's extraction
+     - +3.7 (sign-off); +12.4 (flow, before the fast-corner ECO)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 router
+     - 40,086 top cells, SLVT 6.9%
+   * - yamuna-ic-full-4 (yamuna-ic-signoff)
+     - 51772c6
+     - whole sign-off of top-route-7
+     - +3.7 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 3,620 V6.S.1-2-3 markers (fetch-buffer strip)
+     - 27 groups pass; drc fails
+   * - top-route-8 (yamuna-ic-signoff)
+     - 4560fdf
+     - GDS, V6 cut pitch in the fetch-buffer strip
+     - +8.6 (sign-off)
+     - 0
+     - +0.8 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - see yamuna-ic-full-5
+   * - yamuna-ic-full-5 (yamuna-ic-signoff)
+     - 4560fdf
+     - whole sign-off of top-route-8
+     - +8.6 (sign-off)
+     - 0
+     - +0.8 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - 28 groups pass; levels fails (partition GDS streamed again); IR 0.73%, 0.04%, 0.94%
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

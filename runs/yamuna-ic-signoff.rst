@@ -1,8 +1,9 @@
 Whole sign-off of the top
 =========================
 
-Three whole runs of ``signoff run signoff/yamuna_ic.toml --record`` were started on the top this session,
-three jobs at a time, each on the partition views of its day.
+Five whole runs of ``signoff run signoff/yamuna_ic.toml --record`` were made on the top. The first three
+ran three jobs at a time, each on the partition views of its day; the last two ran ten to twelve jobs at a
+time with nothing else heavy beside them, on the partition of cluster-full-3.
 
 - yamuna-ic-full, on the layout of 7a7504f, was stopped at 54 minutes after the partition had been
   rebuilt under it. It had found two faults of the configuration: the AXI address bits [1:0], which the
@@ -85,3 +86,44 @@ way, from -19.8 to -49.6 ps.
 In sign-off's extraction the outer partitions are clocked up to 40 ps earlier against the top's registers
 than in the flow's, where all six stand within 20 ps, so the balance that the flow reaches on its own
 extraction does not carry over in full.
+
+Yamuna-ic-full-4
+----------------
+
+On top-route-7 (51772c6, the layout of runs/top-timing-closure.rst), 40 minutes at twelve jobs. Every
+group passed but two::
+
+    FAIL  slack        54 of 55 items passed
+            fail pending/*: nothing fails under the pending row yamuna_ic:slack: remove the row
+    FAIL  drc          3 of 4 items passed
+            fail rule/V6.S.1-2-3: 3620 of 'Min. spacing between V6 : 45nm' at (890.18, 177.39) in yamuna_ic,
+            (890.18, 179.55) in yamuna_ic, (892.88, 178.74) in yamuna_ic and 3617 more; stock blocks have none
+
+Setup was +3.7 ps and hold +7.9 ps in every mode and corner, so the pending row for the top's slack was
+taken out. Every V6 marker lay between y = 177 and 180 um, in the fetch-buffer strip, where the grid's
+stacks from the M2 rails to the M7 straps had the default cut pitch. Top-route-6's stopped run had the same
+markers (4,945 in the 282 windows it read). The stacks now take the 0.078 um cut pitch of the other V6
+arrays (4560fdf). On that layout, top-route-8, ``--only slack,drc`` passed: setup +8.6 ps, hold +0.8 ps,
+DRC with no rule beyond a stock block's.
+
+Yamuna-ic-full-5
+----------------
+
+On top-route-8 (4560fdf), 43 minutes at ten jobs, beside a CI run of the same commit. Every group passed
+but ``levels``::
+
+    PASS  slack        54 of 54 items passed
+    PASS  drc          3 of 3 items passed
+            note: 559175 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed
+    FAIL  levels       0 of 1 items passed
+            fail cluster: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL yamuna_ic (not signed off): 28 passed; failed: levels
+
+Setup was +8.6 ps and hold +0.8 ps in every mode and corner; IR drop 0.73% on VDD, 0.04% on VDD_HPU and
+0.94% on VSS, against 2.1%. The partition's GDS had been streamed again at 11:10 that day, after its route
+stage ran again for a change to its reports (2b7b81b). Its DEF and netlist were compared byte for byte with
+the earlier ones and are the same; the GDS differs in its time stamps. ``levels`` asks for a run of the
+partition on the very GDS that the top reads, so a whole run of the partition and then of the top is the
+next step. The mutants that survived are listed in the run's report (for example a stuck ``head_id`` compare
+in the refill engine's error event); the group passed its bar.
