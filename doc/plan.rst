@@ -178,10 +178,11 @@ alone. Buffers that no partition needs come out of both trees, so the partition 
 has none ahead of its gate. On the top of 5aeb23f the register tree kept 8 of its 13 delay buffers and the
 partitions' gates kept 0 to 6.
 
-The gates' enables leave six copies of the power sequencer's clock-run register, and the clamps' enables six
-copies of its clamp-open register, one for each partition, so that no enable has to reach all six partitions in the
-cycle after the gate's early clock. The clamp-open copies stand at the centre of the strip, next to the
-refill engine that sets their next state, and the clock-run copies are left to the placer.
+The gates' enables leave six copies of the power sequencer's clock-run register, and the clamps' enables
+six copies of its clamp-open register, one for each partition, so that no enable has to reach all six
+partitions in the cycle after the gate's early clock. The clamp-open copies stand at the centre of the
+strip, next to the refill engine that sets their next state, and the clock-run copies are left to the
+placer.
 
 Scan
 ~~~~

@@ -215,7 +215,7 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - +0.8 (sign-off)
      - 0
      - 0 (sign-off DRC passes)
-     - 28 groups pass; levels fails (partition GDS streamed again); IR 0.73%, 0.04%, 0.94%
+     - 28 groups pass; levels fails (partition GDS streamed again); IR without the partitions' power
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

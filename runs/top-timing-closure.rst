@@ -100,6 +100,6 @@ Open
 
 - Flat timing still fails: setup -18.2 ps (slow, fetch inputs into ``u_cluster_0``) and hold -12.3 ps
   (fast, ``scan_out[0]``) on top-route-7, and -27.1 ps (fetch inputs into ``u_cluster_5``) and -19.9 ps
-  (``scan_out[1]``) on top-route-8. In the flat session the port budgets count from a register inside a partition,
-  about 70 ps later than the top's own registers, as recorded in signoff/pending.
+  (``scan_out[1]``) on top-route-8. In the flat session the port budgets count from a register inside a
+  partition, about 70 ps later than the top's own registers, as recorded in signoff/pending.
 - The margins (15 ps of setup in the ECO, 5 ps of hold) were set from these runs alone.

@@ -2,8 +2,8 @@ Whole sign-off of the top
 =========================
 
 Five whole runs of ``signoff run signoff/yamuna_ic.toml --record`` were made on the top. The first three
-ran three jobs at a time, each on the partition views of its day; the last two ran ten to twelve jobs at a
-time with nothing else heavy beside them, on the partition of cluster-full-3.
+ran three jobs at a time, each on the partition views of its day; the last two ran twelve and ten jobs at a
+time, on the partition of cluster-full-3.
 
 - yamuna-ic-full, on the layout of 7a7504f, was stopped at 54 minutes after the partition had been
   rebuilt under it. It had found two faults of the configuration: the AXI address bits [1:0], which the
@@ -120,8 +120,12 @@ but ``levels``::
             fail cluster: no run of its own has judged this GDS; see 'signoff help levels'
     SIGNOFF FAIL yamuna_ic (not signed off): 28 passed; failed: levels
 
-Setup was +8.6 ps and hold +0.8 ps in every mode and corner; IR drop 0.73% on VDD, 0.04% on VDD_HPU and
-0.94% on VSS, against 2.1%. The partition's GDS had been streamed again at 11:10 that day, after its route
+Setup was +8.6 ps and hold +0.8 ps in every mode and corner. IR drop read 0.73% on VDD, 0.04% on VDD_HPU
+and 0.94% on VSS, but without the partitions' power: with no partition run on this GDS, the power check
+counted each partition only by its Liberty (``the power of cluster is only what Liberty and power.macro_mw
+state``), and the top's power came out 16.2 mW against 141.6 mW in yamuna-ic-full-4. So this run gives no
+IR figure against the limit; yamuna-ic-full-4 printed none, and the last one with the partitions' power is
+yamuna-ic-full-3's. The partition's GDS had been streamed again at 11:10 that day, after its route
 stage ran again for a change to its reports (2b7b81b). Its DEF and netlist were compared byte for byte with
 the earlier ones and are the same; the GDS differs in its time stamps. ``levels`` asks for a run of the
 partition on the very GDS that the top reads, so a whole run of the partition and then of the top is the
