@@ -145,10 +145,11 @@ $(CLUSTER_BUILD)/cluster.lyt: $(CLUSTER_PLATFORM)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
 	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(CLUSTER_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
 
-$(CLUSTER_BUILD)/6_final.gds: $(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/cluster.lyt
+$(CLUSTER_BUILD)/6_final.gds: $(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/cluster.lyt flow/common/gds_dates.py
 	$(call run_stage,6_gds,env GDS_ALLOW_EMPTY='fakeram_.*' $(KLAYOUT) -zz -rd design_name=cluster \
 	    -rd in_def=$(CLUSTER_BUILD)/6_final.def -rd in_files='$(CLUSTER_CELL_GDS)' -rd seal_file= \
 	    -rd out_file=$@ -rd tech_file=$(CLUSTER_BUILD)/cluster.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	$(call run_stage,6_gds_dates,$(KLAYOUT) -zz -rd gds=$@ -r flow/common/gds_dates.py)
 
 # VIEWS
 # Each corner's Liberty and SPEF are written in a session of their own, from constraints without the driving

@@ -175,10 +175,11 @@ $(TOP_BUILD)/yamuna_ic.lyt: $(CLUSTER_PLATFORM)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
 	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(abspath $(TOP_LEFS)),<lef-files>$(lef)</lef-files>)|' $< > $@
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/yamuna_ic.lyt $(TOP_CLUSTER_GDS)
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/yamuna_ic.lyt $(TOP_CLUSTER_GDS) flow/common/gds_dates.py
 	$(call top_stage,6_gds,env GDS_ALLOW_EMPTY='fakeram_.*' $(KLAYOUT) -zz -rd design_name=yamuna_ic \
 	    -rd in_def=$(TOP_BUILD)/6_final.def -rd in_files='$(CLUSTER_CELL_GDS) $(TOP_CLUSTER_GDS)' -rd seal_file= \
 	    -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/yamuna_ic.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	$(call top_stage,6_gds_dates,$(KLAYOUT) -zz -rd gds=$@ -r flow/common/gds_dates.py)
 
 # PARASITICS
 # The final DEF on the partition's abstract is extracted as the route and ECO stages extract it. The kit has
