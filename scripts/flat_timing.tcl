@@ -69,11 +69,95 @@ if {[llength $missing]} {
   error "[llength $missing] drivers have no parasitics, among them [lrange $missing 0 4]"
 }
 
+# PORT REFERENCE
+# Sign-off times the top with the partitions as macros, and its port budgets count from the top register
+# nearest the mean arrival of the top's own registers. Here the partitions' registers are registers of the
+# netlist too, and their mean lies about 70 ps later, which would move every port budget. Each delay that
+# counts from a register is set against the register that sign-off's rule picks among the top's own.
+proc top_reference {clock} {
+  if {[dict exists $::top_references $clock]} {
+    return [dict get $::top_references $clock]
+  }
+  set latencies {}
+  set partition_total 0.0
+  set partition_count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[string match u_cluster_* [get_full_name $pin]]} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {abs($arrival) < 1e6} {
+        set partition_total [expr {$partition_total + ($arrival + [get_property $pin arrival_min_rise]) / 2}]
+        incr partition_count
+      }
+      continue
+    }
+    set drives_clock 0
+    foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set drives_clock 1
+      }
+    }
+    if {$drives_clock} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {abs($early) > 1e6 || abs($late) > 1e6} continue
+    lappend latencies [list [get_full_name $pin] [expr {($early + $late) / 2}]]
+  }
+  if {![llength $latencies]} {
+    error "no register of the top's own is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $latencies {lindex $entry 1}]] / [llength $latencies]}]
+  set ranked [lmap entry $latencies {list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0]}]
+  set name [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  puts [format "PORT REFERENCE %s: %s, mean of %d top registers %.1f" $clock $name [llength $latencies] $mean]
+  if {$partition_count} {
+    puts [format "partition registers of %s: %d, mean %.1f" $clock $partition_count \
+      [expr {$partition_total / $partition_count}]]
+  }
+  dict set ::top_references $clock $name
+  return $name
+}
+
+proc top_reference_call {call} {
+  set at [lsearch -exact $call -reference_pin]
+  if {$at < 0} {
+    return $call
+  }
+  set clock [get_name [get_clocks [lindex $call [lsearch -exact $call -clock]+1]]]
+  return [lreplace $call $at+1 $at+1 [get_pins [top_reference $clock]]]
+}
+
 # CONSTRAINTS OF THE MODE
+set ::top_references {}
+set ::output_delays {}
+rename ::set_input_delay ::mode_input_delay
+rename ::set_output_delay ::mode_output_delay
+proc ::set_input_delay {args} {
+  ::mode_input_delay {*}[top_reference_call $args]
+}
+proc ::set_output_delay {args} {
+  set call [top_reference_call $args]
+  lappend ::output_delays $call
+  ::mode_output_delay {*}$call
+}
+
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
+if {![dict size $::top_references]} {
+  error "no port delay of mode $mode counts from a register"
+}
+
+# The layout tool times a maximum output delay against its reference register's early arrival, where
+# sign-off takes the late one. Each such delay is set again less the register's spread between the two.
+foreach call $::output_delays {
+  set reference [lsearch -exact $call -reference_pin]
+  set max [lsearch -exact $call -max]
+  if {$reference < 0 || $max < 0} continue
+  set pin [lindex $call $reference+1]
+  set spread [expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}]
+  ::mode_output_delay {*}[lreplace $call $max+1 $max+1 [expr {[lindex $call $max+1] - $spread}]]
+}
 
 # REPORTS
 set setup [sta::worst_slack -max]
@@ -84,6 +168,9 @@ if {$setup > 1e30 || $hold > 1e30} {
 
 set file [open $report w]
 puts $file "flat timing, mode $mode, corner $corner, [llength $partitions] partitions"
+dict for {clock pin} $::top_references {
+  puts $file "port reference of $clock: $pin"
+}
 close $file
 report_worst_slack -max -digits 1 >> $report
 report_tns -max -digits 1 >> $report
