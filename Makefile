@@ -149,12 +149,13 @@ ci-yamuna_ic: yamuna_ic
 	$(MAKE) check-clamps CHECK_TOP_NETLIST=$(TOP_BUILD)/6_final.v
 	$(MAKE) check-vt CHECK_VT_DESIGNS="$(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def"
 	python3 scripts/check_flow_results.py --level yamuna_ic \
-	    --timing $(TOP_BUILD)/reports/6_eco_slow_timing.txt $(TOP_BUILD)/reports/6_final_timing.txt \
+	    --timing $(TOP_BUILD)/reports/4_repair_timing.txt $(TOP_BUILD)/reports/6_eco_slow_timing.txt \
+	    $(TOP_BUILD)/reports/6_final_timing.txt \
 	    --drc $(TOP_BUILD)/reports/6_route_drc.rpt $(TOP_BUILD)/reports/6_eco_slow_drc.rpt \
 	    $(TOP_BUILD)/reports/6_final_drc.rpt
 	$(MAKE) scan-sim
 	$(call listed_miss,yamuna_ic_flat_timing,$(MAKE) flat-timing)
-	$(SIGNOFF) run signoff/yamuna_ic.toml --early $(TOP_BUILD)/4_stitch.def -j $(THREADS) --out build/signoff/yamuna_ic.early
+	$(SIGNOFF) run signoff/yamuna_ic.toml --early $(TOP_BUILD)/4_repair.def -j $(THREADS) --out build/signoff/yamuna_ic.early
 
 # PICTURES FOR THE RUN RECORDS
 runs/yamuna_ic_route.png: $(TOP_BUILD)/6_final.png

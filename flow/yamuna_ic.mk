@@ -106,9 +106,18 @@ $(TOP_BUILD)/4_stitch.odb: $(TOP_BUILD)/4_stitch.md5
 
 $(TOP_BUILD)/4_stitch.def $(TOP_BUILD)/scan_chains.tsv: $(TOP_BUILD)/4_stitch.odb
 
+# PLACEMENT REPAIR
+$(TOP_BUILD)/4_repair.md5: $(TOP_BUILD)/4_stitch.odb FORCE
+	$(call stamp,$(TOP_BUILD)/4_stitch.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/repair.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
+
+$(TOP_BUILD)/4_repair.odb: $(TOP_BUILD)/4_repair.md5
+	$(call top_stage,4_repair,env $(TOP_ENV) $(LAYOUT_RUN) flow/yamuna_ic/repair.tcl)
+
+$(TOP_BUILD)/4_repair.def: $(TOP_BUILD)/4_repair.odb
+
 # CLOCK TREE
-$(TOP_BUILD)/5_cts.md5: $(TOP_BUILD)/4_stitch.odb FORCE
-	$(call stamp,$(TOP_BUILD)/4_stitch.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/cts.tcl flow/yamuna_ic/balance.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
+$(TOP_BUILD)/5_cts.md5: $(TOP_BUILD)/4_repair.odb FORCE
+	$(call stamp,$(TOP_BUILD)/4_repair.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/cts.tcl flow/yamuna_ic/balance.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.md5
 	$(call top_stage,5_cts,env $(TOP_ENV) $(LAYOUT_RUN) flow/yamuna_ic/cts.tcl)
@@ -199,7 +208,7 @@ $(TOP_BUILD)/4_place.png: $(TOP_BUILD)/4_place.def flow/yamuna_ic/picture.tcl
 
 # CHECKS
 .PHONY: yamuna_ic yamuna_ic-synth yamuna_ic-floorplan yamuna_ic-pdn yamuna_ic-place yamuna_ic-cts yamuna_ic-route yamuna_ic-gds \
-    yamuna_ic-scan yamuna_ic-stitch yamuna_ic-eco yamuna_ic-ir yamuna_ic-picture yamuna_ic-sources yamuna_ic-check yamuna_ic-early yamuna_ic-design clean-yamuna_ic
+    yamuna_ic-scan yamuna_ic-stitch yamuna_ic-repair yamuna_ic-eco yamuna_ic-ir yamuna_ic-picture yamuna_ic-sources yamuna_ic-check yamuna_ic-early yamuna_ic-design clean-yamuna_ic
 
 yamuna_ic: yamuna_ic-route yamuna_ic-eco yamuna_ic-gds yamuna_ic-picture yamuna_ic-ir yamuna_ic-check
 yamuna_ic-synth: $(TOP_BUILD)/1_synth.v
@@ -208,6 +217,7 @@ yamuna_ic-pdn: $(TOP_BUILD)/3_pdn.odb
 yamuna_ic-scan: $(TOP_BUILD)/3_scan.odb
 yamuna_ic-place: $(TOP_BUILD)/4_place.odb
 yamuna_ic-stitch: $(TOP_BUILD)/4_stitch.odb
+yamuna_ic-repair: $(TOP_BUILD)/4_repair.odb
 yamuna_ic-cts: $(TOP_BUILD)/5_cts.odb
 yamuna_ic-route: $(TOP_BUILD)/6_route.odb
 yamuna_ic-eco: $(TOP_BUILD)/6_final.odb
@@ -222,8 +232,8 @@ yamuna_ic-check: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/bumps/sources.toml
 	env $(TOP_ENV) DEF=$(TOP_BUILD)/6_final.def $(VIEWER_RUN) scripts/check_top_floorplan.tcl
 	cmp $(TOP_BUILD)/bumps/sources.toml signoff/yamuna_ic.sources.toml
 
-yamuna_ic-early: $(TOP_BUILD)/4_stitch.def
-	$(SIGNOFF) run signoff/yamuna_ic.toml --early $(TOP_BUILD)/4_stitch.def
+yamuna_ic-early: $(TOP_BUILD)/4_repair.def
+	$(SIGNOFF) run signoff/yamuna_ic.toml --early $(TOP_BUILD)/4_repair.def
 
 yamuna_ic-design:
 	$(SIGNOFF) run signoff/yamuna_ic.toml --only lock,design

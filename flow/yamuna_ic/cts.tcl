@@ -4,7 +4,7 @@ set build $::env(BUILD_DIR)
 source [file dirname [info script]]/corners.tcl
 set_thread_count $::env(THREADS)
 read_views $build/lib slow
-read_db $build/4_stitch.odb
+read_db $build/4_repair.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 # Timing repair may take SLVT cells for the centre logic's long paths, whose share of the cells stays far
