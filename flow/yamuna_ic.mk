@@ -196,6 +196,30 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/yamuna_ic.lyt $(
 $(TOP_BUILD)/6_final_%.spef: $(TOP_BUILD)/6_final.def flow/yamuna_ic/extract_def.tcl flow/common/kit.tcl $(TOP_CLUSTER_LEF)
 	$(call top_stage,7_extract_$*,env $(TOP_ENV) EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACTION_RUN) flow/yamuna_ic/extract_def.tcl)
 
+# VIEWS
+# Each corner's Liberty is written in a session of its own, from the functional constraints without the
+# driving cell. The abstract comes with the slow corner. Each mode's constraints are written with their
+# port references resolved on the final layout.
+$(TOP_BUILD)/yamuna_ic_views.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^ *set_driving_cell' $< > $@
+
+TOP_VIEW_INPUTS = $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/yamuna_ic_views.sdc flow/yamuna_ic/views.tcl \
+    flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_CLUSTER_LIB) $(TOP_CLUSTER_FAST_LIB)
+
+$(TOP_BUILD)/yamuna_ic_slow.lib $(TOP_BUILD)/yamuna_ic.lef &: $(TOP_VIEW_INPUTS) $(TOP_BUILD)/6_final_slow.spef
+	$(call top_stage,7_views_slow,env $(TOP_ENV) CORNER=slow VIEW_SDC=$(TOP_BUILD)/yamuna_ic_views.sdc $(LAYOUT_RUN) flow/yamuna_ic/views.tcl)
+
+$(TOP_BUILD)/yamuna_ic_fast.lib: $(TOP_VIEW_INPUTS) $(TOP_BUILD)/6_final_fast.spef
+	$(call top_stage,7_views_fast,env $(TOP_ENV) CORNER=fast VIEW_SDC=$(TOP_BUILD)/yamuna_ic_views.sdc $(LAYOUT_RUN) flow/yamuna_ic/views.tcl)
+
+$(TOP_BUILD)/yamuna_ic_%.sdc: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final_slow.spef constraints/yamuna_ic_%.sdc \
+    $(TOP_SDC) flow/yamuna_ic/constraints.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_CLUSTER_LIB)
+	$(call top_stage,7_sdc_$*,env $(TOP_ENV) MODE=$* MODE_SDC=constraints/yamuna_ic_$*.sdc $(LAYOUT_RUN) flow/yamuna_ic/constraints.tcl)
+
+TOP_VIEWS := $(TOP_BUILD)/yamuna_ic_slow.lib $(TOP_BUILD)/yamuna_ic_fast.lib $(TOP_BUILD)/yamuna_ic.lef \
+    $(foreach mode,func func_hpu_off scan_shift,$(TOP_BUILD)/yamuna_ic_$(mode).sdc)
+
 # DROP ESTIMATE
 # Static drop of the placed top with estimated currents, before the grid is frozen.
 $(TOP_BUILD)/reports/ir_estimate.csv: $(TOP_BUILD)/4_stitch.odb $(TOP_BUILD)/bumps/sources.toml scripts/ir_estimate.tcl
@@ -208,9 +232,9 @@ $(TOP_BUILD)/4_place.png: $(TOP_BUILD)/4_place.def flow/yamuna_ic/picture.tcl
 
 # CHECKS
 .PHONY: yamuna_ic yamuna_ic-synth yamuna_ic-floorplan yamuna_ic-pdn yamuna_ic-place yamuna_ic-cts yamuna_ic-route yamuna_ic-gds \
-    yamuna_ic-scan yamuna_ic-stitch yamuna_ic-repair yamuna_ic-eco yamuna_ic-ir yamuna_ic-picture yamuna_ic-sources yamuna_ic-check yamuna_ic-early yamuna_ic-design clean-yamuna_ic
+    yamuna_ic-scan yamuna_ic-stitch yamuna_ic-repair yamuna_ic-eco yamuna_ic-views yamuna_ic-ir yamuna_ic-picture yamuna_ic-sources yamuna_ic-check yamuna_ic-early yamuna_ic-design clean-yamuna_ic
 
-yamuna_ic: yamuna_ic-route yamuna_ic-eco yamuna_ic-gds yamuna_ic-picture yamuna_ic-ir yamuna_ic-check
+yamuna_ic: yamuna_ic-route yamuna_ic-eco yamuna_ic-gds yamuna_ic-views yamuna_ic-picture yamuna_ic-ir yamuna_ic-check
 yamuna_ic-synth: $(TOP_BUILD)/1_synth.v
 yamuna_ic-floorplan: $(TOP_BUILD)/2_floorplan.odb
 yamuna_ic-pdn: $(TOP_BUILD)/3_pdn.odb
@@ -221,6 +245,7 @@ yamuna_ic-repair: $(TOP_BUILD)/4_repair.odb
 yamuna_ic-cts: $(TOP_BUILD)/5_cts.odb
 yamuna_ic-route: $(TOP_BUILD)/6_route.odb
 yamuna_ic-eco: $(TOP_BUILD)/6_final.odb
+yamuna_ic-views: $(TOP_VIEWS)
 yamuna_ic-gds: $(TOP_BUILD)/6_final.gds
 yamuna_ic-ir: $(TOP_BUILD)/reports/ir_estimate.csv
 yamuna_ic-picture: $(TOP_BUILD)/4_place.png $(TOP_BUILD)/6_final.png
