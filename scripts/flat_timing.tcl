@@ -72,8 +72,8 @@ if {[llength $missing]} {
 # PORT REFERENCE
 # Sign-off times the top with the partitions as macros, and its port budgets count from the top register
 # nearest the mean arrival of the top's own registers. Here the partitions' registers are registers of the
-# netlist too, and their mean lies about 70 ps later, which would move every port budget. Each delay that
-# counts from a register is set against the register that sign-off's rule picks among the top's own.
+# netlist too, and their mean lies later, which would move every port budget. Each delay that counts from
+# a register is set against the register that sign-off's rule picks among the top's own.
 proc top_reference {clock} {
   if {[dict exists $::top_references $clock]} {
     return [dict get $::top_references $clock]
