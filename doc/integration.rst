@@ -9,56 +9,57 @@ the floorplan and budgets in the design plan.
 Hand-off views
 --------------
 
-No view has been handed off yet. The partition has been synthesized, floorplanned and placed, and the
-top has had a trial synthesis, so none of the views below exists. The Makefile builds them from a clean
-checkout, and this table is filled in with each view's location and the run that made it once it exists.
+``make`` builds every view from a clean checkout, into the build folder of each level. The Liberty views
+are timing models of the functional mode, written one corner to a session from the routed layout with
+its extracted wires. Figures inside the partition that involve the SRAMs rest on their typical-only model
+and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 26 16 32
+   :widths: 20 40 40
 
    * - view
-     - levels
-     - status
-     - notes
+     - top (``build/yamuna_ic``)
+     - partition (``build/cluster``)
    * - GDS
-     - top, with the partitions merged
-     - not built
-     -
+     - ``6_final.gds``, with the partition's GDS merged in
+     - ``6_final.gds``
    * - LEF
-     - top and partition
-     - not built
-     - outline, pins on the north and south edges, M9 bump feed shapes
-   * - Liberty, one for each corner
-     - top and partition
-     - not built
-     - slow (SS, 0.63 V, 100 C) and fast (FF) corners, with SRAM figures from a typical-only model
+     - ``yamuna_ic.lef``
+     - ``cluster.lef``
+   * - Liberty
+     - ``yamuna_ic_slow.lib``, ``yamuna_ic_fast.lib``
+     - ``cluster_slow.lib``, ``cluster_typical.lib``, ``cluster_fast.lib``
    * - netlist
-     - top and partition
-     - not built
-     - scan stitched
+     - ``6_final.v``, scan stitched
+     - ``6_final.v``, scan stitched
    * - SPEF
-     - top and partition
-     - not built
-     -
-   * - SDC, one for each mode
-     - top and partition
-     - not built
-     - ``func``, ``func_hpu_off`` and ``scan_shift`` at the top
+     - ``6_final_slow.spef``, ``6_final_fast.spef``
+     - ``6_final_slow.spef``, ``6_final_typical.spef``, ``6_final_fast.spef``
+   * - SDC
+     - ``yamuna_ic_func.sdc``, ``yamuna_ic_func_hpu_off.sdc``, ``yamuna_ic_scan_shift.sdc``
+     - the constraints under ``constraints/``
    * - UPF
-     - top
-     - not built
-     - the two domains and their supply states, with the clamps as ordinary gates rather than UPF isolation
+     - ``upf/yamuna_ic.upf``, with the clamps as ordinary gates rather than UPF isolation
+     -
+
+The top's SDC files are written from the final layout. Each port delay counts from one named register
+of the top, the one whose clock arrival at the slow corner is nearest the mean over the top's own
+registers. The partitions' registers are clocked later, by 26 ps on average at the slow corner and 29 ps
+at the fast one. The fetch ports' budgets hold against the top's registers and not against the mean
+over every register of the block, against which flat timing of the final layout reads -21.3 ps of setup
+at the fetch inputs of ``u_cluster_0`` and -25.1 ps of hold at ``scan_out``.
 
 Outline and bumps
 -----------------
 
-The planned outline is about 998 by 177 um, to be replaced by the routed figure. The fetch ports stand
-on the north edge, each above its partition, and every other port at the centre of the south edge.
+The routed die is 994.5 by 181.2 um. The fetch ports stand on the north edge, each above its partition,
+and every other port at the centre of the south edge.
 
-Bumps stand on a 48 um grid over the whole outline. Bumps over the partitions carry VDD_HPU, bumps over
-the top's own area (the south row) carry VDD, and VSS alternates with both. The bump count of each rail
-and the bump coordinates are added here from the routed top.
+Bumps stand on a 48 um grid over the whole outline, in four rows of 21. Bumps over the partitions carry
+VDD_HPU, bumps over the top's own area (the south row) carry VDD, and VSS alternates with both, which
+gives 31 VDD_HPU, 11 VDD and 42 VSS bumps. Their coordinates are written to
+``build/yamuna_ic/bumps/bumps.csv``.
 
 Partition outline and pins
 --------------------------
@@ -99,12 +100,12 @@ The block has 16 scan chains. Chain ``k`` runs from ``scan_in[k]`` through chain
 from ``u_cluster_0`` (west) to ``u_cluster_5`` (east), then through the top's own segment ``k`` to
 ``scan_out[k]``. Shift runs with ``test_mode`` = 1, ``scan_en`` = 1 and ``clk`` at 10 ns. In
 ``test_mode`` the block keeps ``hpu_power_req`` high, so the regulator must hold VDD_HPU on while it is
-set. The chain lengths are added here from the stitched netlist.
+set. Each chain holds 4,698 to 4,705 flops.
 
 Power-off simulation
 --------------------
 
 A four-state simulation of the block drops VDD_HPU in the middle of a workload (the partition outputs go
 unknown), installs a region while the partitions are off, powers them up again and runs handlers. It
-checks that no unknown value reaches an always-on register or a south-edge output. Its result is added
-here once it has been run.
+checks that no unknown value reaches an always-on register or a south-edge output, and it passes on the
+RTL (run reset-simulation).

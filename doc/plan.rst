@@ -190,6 +190,9 @@ Scan
 The top's own flops form segment k of chain k behind chain k of ``u_cluster_0`` to ``u_cluster_5``, 540
 to 545 flops a segment, ordered by place. No segment ends on a synchronizer's first stage. All chains
 shift on ``scan_clk``, so they need no lockup latch, and hold in shift mode is repaired like any other.
+The top's first timing repair comes after the segments are stitched, so that their wires are repaired
+with the rest. It runs with ideal clocks, at which the timer takes each partition view's clock tree delay
+off at its clock pin, so the partitions' registers are timed as if clocked with the top's.
 The constraints set no slew limit on clock paths, so the project has no script of its own for clock slew.
 
 Resets
@@ -427,7 +430,7 @@ Timing budgets
 The top's port budgets are given in the interface specification, section Port timing. The partition's
 budgets below are derived from them and set in the partition's constraints and sign-off configuration.
 Each is an external delay at the slow corner, counted from the mean clock arrival at the partition, and
-the flat timing script checks them on the first top placement. Every cycle has 833 ps less 25 ps of
+the flat timing script checks them on the routed top. Every cycle has 833 ps less 25 ps of
 uncertainty, 808 ps.
 
 .. list-table::

@@ -110,3 +110,21 @@ The whole run on the partition of fbdc9cf:
 The partition is signed off. IR drop is 0.15% on VDD and 0.12% on VSS, setup +10.8 ps at the slow corner
 and hold +10.9 ps at the fast corner in the functional mode, with every other group passing. The run took
 59 minutes with three jobs, beside the top's runs.
+
+Cluster-full-4
+--------------
+
+The partition's GDS was streamed again after cluster-full-3, from a DEF that was the same byte for byte,
+when a change to its report script made the route stage run again. The new GDS differed only in its
+stream dates, but the top's ``levels`` check asks for a partition run on the very GDS that the top reads.
+Since d1b49cd both levels stream their GDS with the dates cleared, so that an unchanged DEF gives the
+same bytes. Cluster-full-4 judged that GDS, 25 minutes at ten jobs::
+
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: power_mw=20.922 setup_slack_ns=0.010763 hold_slack_ns=0.010872
+    SIGNOFF PASS cluster: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every figure equals cluster-full-3's: setup +10.8 ps, hold +10.9 ps, IR drop 0.15% on VDD and 0.12% on
+VSS.

@@ -216,6 +216,60 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 (sign-off DRC passes)
      - 28 groups pass; levels fails (partition GDS streamed again); IR without the partitions' power
+   * - cluster-full-4 (cluster-signoff)
+     - d1b49cd
+     - whole sign-off of the GDS streamed with cleared dates, SIGNOFF PASS
+     - +10.8 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - 27 groups pass, IR 0.15%; figures equal to cluster-full-3's
+   * - flat timing of top-route-8 (flat-timing)
+     - a0b5e0a
+     - flat timing, port references from the top's own registers
+     - +5.9 (flat)
+     - 0
+     - +6.6 (flat)
+     - n/a
+     - n/a
+     - -27.1 and -19.9 ps before the change
+   * - top-route-9 (top-placed-timing)
+     - f54a99d
+     - GDS, timing repair after the scan stitch
+     - +6.4 placed (flow); +2.4 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0 router
+     - 39,921 top cells, SLVT 6.3%; flat timing +4.2 and +11.1
+   * - yamuna-ic-full-7 (yamuna-ic-signoff)
+     - f54a99d
+     - whole sign-off of top-route-9
+     - +2.4 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - 28 groups pass; levels fails only on its stale pending row
+   * - yamuna-ic-full-8 (yamuna-ic-signoff)
+     - 305d2bc
+     - whole sign-off of top-route-9, SIGNOFF PASS
+     - +2.4 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - every group passes; IR 0.54% VDD, 0.27% VDD_HPU, 0.78% VSS at 141.98 mW
+   * - ci-run-3 (yamuna-ic-signoff)
+     - e8af640
+     - CI on a clean clone, through hand-off views
+     - as top-route-9
+     - 0
+     - as top-route-9
+     - 0
+     - 0 router
+     - passed in 41 min 32 s; top and partition GDS and top DEF equal byte for byte to the main build's
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

@@ -17,16 +17,16 @@ cluster,wire_length_um,370686
 yamuna_ic,bench_bank_hit_cycles,7
 yamuna_ic,bench_lb_hit_cycles,3
 yamuna_ic,bench_sustained_ipc,1
-yamuna_ic,cell_area_um2,6256.44
+yamuna_ic,cell_area_um2,6199.78
 yamuna_ic,core_area_um2,177632
 yamuna_ic,die_area_um2,180167
 yamuna_ic,excepted_endpoints,258
 yamuna_ic,exceptions,9
-yamuna_ic,hold_slack_ns,0.000836
+yamuna_ic,hold_slack_ns,0.009344
 yamuna_ic,max_delays_ns,0.833
 yamuna_ic,period_ns,0.833
-yamuna_ic,power_mw,16.1978
-yamuna_ic,setup_slack_ns,0.008612
+yamuna_ic,power_mw,141.98
+yamuna_ic,setup_slack_ns,0.002408
 yamuna_ic,synth_cells,26748
 yamuna_ic,timed_endpoints,61930
-yamuna_ic,wire_length_um,465450
+yamuna_ic,wire_length_um,459886

@@ -1,9 +1,10 @@
 Whole sign-off of the top
 =========================
 
-Five whole runs of ``signoff run signoff/yamuna_ic.toml --record`` were made on the top. The first three
-ran three jobs at a time, each on the partition views of its day; the last two ran twelve and ten jobs at a
-time, on the partition of cluster-full-3.
+Eight whole runs of ``signoff run signoff/yamuna_ic.toml --record`` were made on the top. The first three
+ran three jobs at a time, each on the partition views of its day; the later ones ran eight to twelve jobs
+at a time, on the partition of cluster-full-3 and then of cluster-full-4. The last, yamuna-ic-full-8,
+gave SIGNOFF PASS.
 
 - yamuna-ic-full, on the layout of 7a7504f, was stopped at 54 minutes after the partition had been
   rebuilt under it. It had found two faults of the configuration: the AXI address bits [1:0], which the
@@ -131,3 +132,56 @@ the earlier ones and are the same; the GDS differs in its time stamps. ``levels`
 partition on the very GDS that the top reads, so a whole run of the partition and then of the top is the
 next step. The mutants that survived are listed in the run's report (for example a stuck ``head_id`` compare
 in the refill engine's error event); the group passed its bar.
+
+Yamuna-ic-full-6
+----------------
+
+After cluster-full-4 (d1b49cd) the top's GDS was streamed again with the partition's new GDS and run whole
+on top-route-8. Power now counted each partition with the 20.92 mW of its own run. The run was stopped
+after 25 minutes, with every group finished so far passing (``ir`` among them) and ``drc``, ``gatesim``
+and ``mutants`` still running, because the placement repair of top-route-9 changed the layout. It gives no
+figure.
+
+Yamuna-ic-full-7
+----------------
+
+On top-route-9 (f54a99d), 44 minutes at ten jobs::
+
+    PASS  slack        54 of 54 items passed
+    PASS  drc          3 of 3 items passed
+            note: 560962 markers lie in 14 rules that stock blocks break too, and are not judged
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row yamuna_ic:levels: remove the row
+    figures: power_mw=141.98 setup_slack_ns=0.002408 hold_slack_ns=0.009344
+    SIGNOFF FAIL yamuna_ic (not signed off): 28 passed; failed: levels
+
+``levels`` found the partition's run on the GDS that the top reads, and failed only because the pending
+row for it still stood. The row came off in 305d2bc, together with the flat timing row.
+
+Yamuna-ic-full-8
+----------------
+
+On top-route-9 with the pending list empty (305d2bc), 38 minutes at twelve jobs::
+
+    PASS  slack        54 of 54 items passed
+    PASS  ir           3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+            note: 560962 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  levels       2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: power_mw=141.98 setup_slack_ns=0.002408 hold_slack_ns=0.009344
+    SIGNOFF PASS yamuna_ic: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top is signed off. Setup is +2.4 ps (``u_refill_engine.g_fifo[1].u_beat_fifo.read_pointer[0]`` to
+the east spine sender's region, slow corner, ``func``) and hold +9.3 ps, in every mode and corner. With
+each partition at the 20.92 mW of cluster-full-4, the top draws 142 mW in the workload run, and static IR
+drop is 0.54% on VDD, 0.27% on VDD_HPU and 0.78% on VSS, against the top's 2.1%. Mutants: 27 of 30 caught
+(90%), 16 of 20 in control logic (80%); the survivors are those of ci-run-2.
+
+CI on a clean clone
+-------------------
+
+Ci-run-3 ran ``.ci/run`` on a clean clone of e8af640 with an empty home folder and passed in 41 minutes
+32 seconds. It built both levels from RTL to GDS and hand-off views, and its partition GDS, top GDS and
+top DEF were equal byte for byte to the main build's. Flat timing passed in every case on its own, without
+falling back on the row that signoff/pending still held at that commit.
