@@ -550,16 +550,16 @@ figure comes from a trial synthesis of its own logic, without the partitions.
 ``LINE_BUFFER_ENTRIES`` stays at 3, since it is the largest value of its range and the nearest to the
 planned cell count.
 
-Estimates to be replaced
-------------------------
+Estimates
+---------
 
-* The partition outline, from the first routed partition.
-* The spine stage spacing, the fetch-port buffer share and the clock offset of the fetch ports, from the
-  first top placement.
-* The clamp's delay, from the routed netlist.
-* The partition power and the IR figures, from the IR run on the floorplan and then from the workload's
-  activity.
-* Every SRAM timing figure, which rests on a typical-only model.
+The partition outline, the spine stage spacing, the fetch-port buffer share and the partition power were
+first estimated here and have since been measured on the routed layouts (see the run records). Two
+estimates remain:
+
+* Every SRAM timing figure rests on the kit's typical-only model, derated by 10%.
+* The SRAM power in the IR runs is the specified 2.0 mW for each data SRAM and 0.4 mW for each tag SRAM,
+  since the macros have no characterized power.
 
 RTL freeze
 ----------
