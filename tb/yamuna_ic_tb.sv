@@ -1849,6 +1849,7 @@ module yamuna_ic_tb;
 
     // Straight-line code up to the last word of the address space
     end_of_address_space();
+    merged_demand_errors();
 
     // An entry with REGION_VALID clear maps nothing. Each entry in turn gets a range of its own with
     // VALID clear, and a demand fetch there answers with an error and makes no DMA request.
@@ -1970,6 +1971,69 @@ module yamuna_ic_tb;
             fail($sformatf("partition %0d: line %h left set 0 after straight-line code at the end of the address space",
                            p, resident[i]));
     end
+  endtask
+
+  // TWO DEMANDS OF ONE LINE IN DMA ERROR
+  // The last line of the address space has no line to prefetch after it, so each partition makes
+  // only the misses below. Unit A demands the line, and unit B of the same partition demands it 0
+  // to 5 cycles later, long before a row of it can arrive. B joins A's miss slot, so the partition
+  // makes one DMA request and both demands answer with an error. Round 0 has A alone, so that the
+  // last transfer on each refill port before a merge is of the slot that the merge joins.
+  task automatic merged_demand_errors();
+    longint unsigned host;
+    dma.latency_min = 12;
+    dma.latency_max = 30;
+
+    // Every unit leaves the last lines first, so that no prefetch fetches them again after the
+    // INVALIDATE
+    for (int c = 0; c < CORES; c++)
+      cores[c].push_word(word_address(26'h03c0c0 + c, 0));
+    wait_cores_idle(2000, "before two demands of a line in DMA error");
+    wait_dma_idle(2000, "before two demands of a line in DMA error");
+    wait_cycles(40);
+    invalidate_quiet(3);
+    host = model.current_host(LAST_LINE);
+    dma.inject_error(host, 3);
+    for (int round = 0; round < 4; round++) begin
+      int from;
+      int errors_before[CORES];
+      wait_dma_idle(2000, "before two demands of a line in DMA error");
+      wait_cycles(40);
+      from = dma.requests.size();
+      for (int c = 0; c < CORES; c++)
+        errors_before[c] = cores[c].error_responses;
+
+      // A in every partition, then B after its delay
+      for (int p = 0; p < CLUSTERS; p++)
+        cores[4 * p + round % 4].push_word(word_address(LAST_LINE, 2 + round));
+      if (round > 0)
+        for (int delay = 0; delay < 6; delay++) begin
+          for (int p = 0; p < CLUSTERS; p++)
+            if ((p + round) % 6 == delay)
+              cores[4 * p + (round + 2) % 4].push_word(word_address(LAST_LINE, 9 + round));
+          wait_cycles(1);
+        end
+      wait_cores_idle(2000, "two demands of a line in DMA error");
+      wait_dma_idle(2000, "two demands of a line in DMA error");
+
+      // One DMA request and one error response a demand
+      for (int p = 0; p < CLUSTERS; p++) begin
+        int first;
+        int second;
+        first = 4 * p + round % 4;
+        second = 4 * p + (round + 2) % 4;
+        if (dma.requests_for(host, p, from) != 1)
+          fail($sformatf("partition %0d: %0d DMA requests for two demands of line %h in DMA error (round %0d), expected 1",
+                         p, dma.requests_for(host, p, from), LAST_LINE, round));
+        if (cores[first].error_responses - errors_before[first] != 1)
+          fail($sformatf("core %0d: %0d errors for its demand of line %h in DMA error, expected 1", first,
+                         cores[first].error_responses - errors_before[first], LAST_LINE));
+        if (round > 0 && cores[second].error_responses - errors_before[second] != 1)
+          fail($sformatf("core %0d: %0d errors for its demand joining line %h in DMA error, expected 1", second,
+                         cores[second].error_responses - errors_before[second], LAST_LINE));
+      end
+    end
+    dma.inject_error(host, 0);
   endtask
 
   // REPLACEMENT
