@@ -270,6 +270,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - passed in 41 min 32 s; top and partition GDS and top DEF equal byte for byte to the main build's
+   * - ci-run-4 (mutant-survivors)
+     - ca06adf
+     - CI on a clean clone, with the errors run's new case
+     - as top-route-9
+     - 0
+     - as top-route-9
+     - 0
+     - 0 router
+     - passed in 41 min 57 s; mutants 90% and 80% at the top, same survivors; top GDS equal to the main build's
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
