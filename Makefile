@@ -94,7 +94,7 @@ FLAT_STAMPS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(T
 define flat_case
 $(TOP_BUILD)/reports/flat_$(1)_$(2).pass: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final_$(2).spef $(TOP_BUILD)/lib/copied \
     $(CLUSTER_BUILD)/6_final.v $(CLUSTER_BUILD)/6_final_$(2).spef $(CLUSTER_BUILD)/lib/copied \
-    constraints/yamuna_ic_func.sdc constraints/yamuna_ic_$(1).sdc scripts/flat_timing.tcl
+    constraints/yamuna_ic_func.sdc constraints/yamuna_ic_$(1).sdc scripts/flat_timing.tcl flow/yamuna_ic/corners.tcl
 	@mkdir -p $$(@D)
 	@rm -f $$@ $(TOP_BUILD)/reports/flat_$(1)_$(2).txt
 	$$(call top_stage,8_flat_$(1)_$(2),env FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) CLUSTER_BUILD=$(CLUSTER_BUILD) \

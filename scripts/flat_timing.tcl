@@ -6,6 +6,7 @@ set mode $::env(MODE)
 set report $::env(REPORT)
 
 set_thread_count $::env(THREADS)
+source [file dirname [info script]]/../flow/yamuna_ic/corners.tcl
 
 # LIBRARIES
 # The slow corner takes the run-time copies of the flow, the fast one the kit's own views. The SRAMs have a
@@ -148,16 +149,9 @@ if {![dict size $::top_references]} {
   error "no port delay of mode $mode counts from a register"
 }
 
-# The layout tool times a maximum output delay against its reference register's early arrival, where
-# sign-off takes the late one. Each such delay is set again less the register's spread between the two.
-foreach call $::output_delays {
-  set reference [lsearch -exact $call -reference_pin]
-  set max [lsearch -exact $call -max]
-  if {$reference < 0 || $max < 0} continue
-  set pin [lindex $call $reference+1]
-  set spread [expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}]
-  ::mode_output_delay {*}[lreplace $call $max+1 $max+1 [expr {[lindex $call $max+1] - $spread}]]
-}
+# The layout tool times a maximum output delay against its reference register's early arrival, as the
+# top's flow corrects for.
+correct_output_delays $::output_delays
 
 # REPORTS
 set setup [sta::worst_slack -max]

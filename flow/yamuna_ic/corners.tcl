@@ -39,10 +39,22 @@ proc read_extraction {spef sdc} {
   read_constraints $sdc
 }
 
-# Reads the constraints with the clocks propagated. The layout tool times an output delay against its
-# reference register's early arrival, where sign-off takes the late one, as it does for input delays. Each
-# maximum output delay that counts from a register is set again less that register's spread between late
-# and early arrival, so that the flow's setup slack at those outputs is sign-off's.
+# The layout tool times an output delay against its reference register's early arrival, where sign-off
+# takes the late one, as it does for input delays. Each maximum output delay among the set_output_delay
+# calls given that counts from a register is set again less that register's spread between late and early
+# arrival, so that the flow's setup slack at those outputs is sign-off's. The clocks must be propagated.
+proc correct_output_delays {calls} {
+  foreach call $calls {
+    set reference [lsearch -exact $call -reference_pin]
+    set max [lsearch -exact $call -max]
+    if {$reference < 0 || $max < 0} continue
+    set pin [lindex $call $reference+1]
+    set spread [expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}]
+    set_output_delay {*}[lreplace $call $max+1 $max+1 [expr {[lindex $call $max+1] - $spread}]]
+  }
+}
+
+# Reads the constraints with the clocks propagated and the output delays corrected as above.
 proc read_constraints {sdc} {
   set ::output_delays {}
   rename ::set_output_delay ::constraint_output_delay
@@ -54,12 +66,5 @@ proc read_constraints {sdc} {
   rename ::set_output_delay {}
   rename ::constraint_output_delay ::set_output_delay
   set_propagated_clock [all_clocks]
-  foreach call $::output_delays {
-    set reference [lsearch -exact $call -reference_pin]
-    set max [lsearch -exact $call -max]
-    if {$reference < 0 || $max < 0} continue
-    set pin [lindex $call $reference+1]
-    set spread [expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}]
-    set_output_delay {*}[lreplace $call $max+1 $max+1 [expr {[lindex $call $max+1] - $spread}]]
-  }
+  correct_output_delays $::output_delays
 }
