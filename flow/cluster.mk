@@ -7,9 +7,12 @@ CLUSTER_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # A stage runs again only when the content of its inputs changes. Each stage's stamp holds the md5 of its
 # input files and settings, and is rewritten only when that sum changes.
+# A missing input fails the stamp, so that no stage runs on a hash that left it out.
 define stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo '$(2)'; } | md5sum > $@.new
+	@md5sum $(1) > $@.sums
+	@{ cat $@.sums; echo '$(2)'; } | md5sum > $@.new
+	@rm $@.sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
