@@ -251,7 +251,8 @@ module yamuna_ic_tb;
 
       // Ports in reset and with the domain off
       if (core_reset_cycles >= 8) begin
-        if (dma_req_valid || dma_rsp_ready || hpu_power_req || fetch_req_ready != 0 || fetch_rsp_valid != 0)
+        if (dma_req_valid || dma_rsp_ready || (hpu_power_req && !test_mode) || fetch_req_ready != 0
+            || fetch_rsp_valid != 0)
           fail($sformatf("output high %0d cycles into rst_n: dma_req_valid %b dma_rsp_ready %b hpu_power_req %b fetch_req_ready %h fetch_rsp_valid %h",
                          core_reset_cycles, dma_req_valid, dma_rsp_ready, hpu_power_req, fetch_req_ready, fetch_rsp_valid));
       end
@@ -310,7 +311,7 @@ module yamuna_ic_tb;
       if (hpu_power_ok)
         stale_power_ok = 1;
     end
-    if (!previous_power_req && hpu_power_req && live) begin
+    if (!previous_power_req && hpu_power_req && live && !test_mode) begin
       if (stale_power_ok)
         fail("hpu_power_req rose before hpu_power_ok was seen low after the last power-down");
       if (!model.ctrl_register[0])
@@ -323,7 +324,7 @@ module yamuna_ic_tb;
       stale_power_ok = 0;
 
     // Power sequencing deadlines of the interface specification
-    if (live && rst_n && core_run_cycles > 8) begin
+    if (live && rst_n && core_run_cycles > 8 && !test_mode) begin
       longint deadline;
       if (ctrl_enabled && model.ctrl_register[0] && !hpu_power_req && !stale_power_ok && hpu_power_ok == 0) begin
         deadline = ctrl_answered;
@@ -1850,6 +1851,7 @@ module yamuna_ic_tb;
     // Straight-line code up to the last word of the address space
     end_of_address_space();
     merged_demand_errors();
+    merged_demand_errors_slot_3();
 
     // An entry with REGION_VALID clear maps nothing. Each entry in turn gets a range of its own with
     // VALID clear, and a demand fetch there answers with an error and makes no DMA request.
@@ -1981,6 +1983,10 @@ module yamuna_ic_tb;
   // last transfer on each refill port before a merge is of the slot that the merge joins.
   task automatic merged_demand_errors();
     longint unsigned host;
+    int latency_min;
+    int latency_max;
+    latency_min = dma.latency_min;
+    latency_max = dma.latency_max;
     dma.latency_min = 12;
     dma.latency_max = 30;
 
@@ -2034,6 +2040,126 @@ module yamuna_ic_tb;
       end
     end
     dma.inject_error(host, 0);
+    dma.latency_min = latency_min;
+    dma.latency_max = latency_max;
+  endtask
+
+  // TWO DEMANDS OF ONE LINE IN DMA ERROR, IN MISS SLOT 3
+  // Slots 0 to 2 of every partition are held by refills whose DMA responses are kept back. Unit 2
+  // reads line G, whose refill ends before the prefetch of G+1 takes a slot, and units 0 and 1 then
+  // demand a line each. Unit 2 leaves the prefetch for a demand in no region, which ends in an error
+  // refill through slot 3 like the prefetches behind it. So the last transfer on the refill port is of
+  // slot 3 when unit 3 demands line L in DMA error, which takes slot 3, and unit 2 demands L 0 to 5
+  // cycles later. Unit 2 joins the slot, so the partition makes one DMA request for L and both demands
+  // answer with an error.
+  localparam longint unsigned SLOT_BASE = 26'h03e000;
+  localparam longint unsigned SLOT_HOST = 58'h7_1000_0000;
+  localparam longint unsigned SLOT_FREE_LINE = 26'h03f000;
+
+  task automatic wait_requests(longint unsigned line, int from, string what);
+    longint unsigned host;
+    longint give_up;
+    bit missing;
+    host = model.current_host(line);
+    give_up = cycle_now + 2000;
+    do begin
+      @(posedge clk);
+      missing = 0;
+      for (int p = 0; p < CLUSTERS; p++)
+        if (dma.requests_for(host, p, from) == 0)
+          missing = 1;
+    end while (missing && cycle_now < give_up);
+    if (missing)
+      fail($sformatf("%s: no DMA request for line %h from every partition", what, line));
+  endtask
+
+  task automatic merged_demand_errors_slot_3();
+    int latency_min;
+    int latency_max;
+    int gap_percent;
+    int ready_percent;
+    latency_min = dma.latency_min;
+    latency_max = dma.latency_max;
+    gap_percent = dma.gap_percent;
+    ready_percent = dma.ready_percent;
+    dma.latency_min = 16;
+    dma.latency_max = 16;
+    dma.gap_percent = 0;
+    dma.ready_percent = 100;
+    install_region(13, SLOT_BASE, SLOT_BASE + 255, SLOT_HOST, 0);
+    for (int round = 0; round < 2; round++) begin
+      longint unsigned block;
+      longint unsigned held[3];
+      longint unsigned target;
+      longint unsigned host;
+      int from;
+      int errors_before[CORES];
+      block = SLOT_BASE + 64 * round;
+      held = '{block + 1, block + 8, block + 16};
+      target = block + 32;
+      host = model.current_host(target);
+      wait_cores_idle(2000, "before two demands of a line in DMA error in slot 3");
+      wait_dma_idle(2000, "before two demands of a line in DMA error in slot 3");
+      wait_cycles(40);
+      from = dma.requests.size();
+      for (int i = 0; i < 3; i++)
+        dma.hold_host(model.current_host(held[i]), 1);
+      dma.inject_error(host, 3);
+
+      // Slots 0 to 2
+      for (int p = 0; p < CLUSTERS; p++)
+        cores[4 * p + 2].push_word(word_address(block, 0));
+      wait_requests(held[0], from, "prefetch into a held slot");
+      for (int p = 0; p < CLUSTERS; p++) begin
+        cores[4 * p].push_word(word_address(held[1], 0));
+        cores[4 * p + 1].push_word(word_address(held[2], 0));
+      end
+      wait_requests(held[1], from, "demand into a held slot");
+      wait_requests(held[2], from, "demand into a held slot");
+
+      // Error refills through slot 3
+      for (int p = 0; p < CLUSTERS; p++) begin
+        errors_before[4 * p + 2] = cores[4 * p + 2].error_responses;
+        cores[4 * p + 2].push_word(word_address(SLOT_FREE_LINE + 8 * round, 0));
+      end
+      wait_cycles(100);
+      for (int p = 0; p < CLUSTERS; p++)
+        if (cores[4 * p + 2].error_responses - errors_before[4 * p + 2] != 1)
+          fail($sformatf("core %0d: %0d errors for a demand in no region, expected 1", 4 * p + 2,
+                         cores[4 * p + 2].error_responses - errors_before[4 * p + 2]));
+
+      // Unit 3 demands L, unit 2 after its delay
+      for (int c = 0; c < CORES; c++)
+        errors_before[c] = cores[c].error_responses;
+      for (int p = 0; p < CLUSTERS; p++)
+        cores[4 * p + 3].push_word(word_address(target, 1 + round));
+      for (int delay = 0; delay < 6; delay++) begin
+        for (int p = 0; p < CLUSTERS; p++)
+          if ((p + 3 * round) % 6 == delay)
+            cores[4 * p + 2].push_word(word_address(target, 6 + round));
+        wait_cycles(1);
+      end
+      wait_cycles(200);
+      for (int p = 0; p < CLUSTERS; p++) begin
+        if (dma.requests_for(host, p, from) != 1)
+          fail($sformatf("partition %0d: %0d DMA requests for two demands of line %h in DMA error in slot 3 (round %0d), expected 1",
+                         p, dma.requests_for(host, p, from), target, round));
+        for (int unit = 2; unit < 4; unit++)
+          if (cores[4 * p + unit].error_responses - errors_before[4 * p + unit] != 1)
+            fail($sformatf("core %0d: %0d errors for its demand of line %h in DMA error in slot 3, expected 1",
+                           4 * p + unit, cores[4 * p + unit].error_responses - errors_before[4 * p + unit], target));
+      end
+
+      for (int i = 0; i < 3; i++)
+        dma.hold_host(model.current_host(held[i]), 0);
+      dma.inject_error(host, 0);
+      wait_cores_idle(2000, "after two demands of a line in DMA error in slot 3");
+    end
+    wait_dma_idle(2000, "after two demands of a line in DMA error in slot 3");
+    dma.latency_min = latency_min;
+    dma.latency_max = latency_max;
+    dma.gap_percent = gap_percent;
+    dma.ready_percent = ready_percent;
   endtask
 
   // REPLACEMENT
@@ -2231,6 +2357,71 @@ module yamuna_ic_tb;
     setup_work_region();
     start_traffic(400);
     wait_cores_idle(8000, "traffic after rst_n");
+    test_mode_reset();
+  endtask
+
+  // TEST MODE
+  // With HPU_ENABLE at 0 the partitions are clamped and held in reset in functional operation. With
+  // test_mode set they follow rst_n alone, so a pulse of its minimum length resets every partition and
+  // its end releases them all.
+  task automatic test_mode_reset();
+    for (int c = 0; c < CORES; c++)
+      cores[c].clear_stream();
+    wait_cores_idle(4000, "before test mode");
+    wait_dma_idle(4000, "before test mode");
+    power_down(1);
+    wait_cycles(20);
+
+    @(posedge clk);
+    #(period_ns / 4.0);
+    test_mode = 1;
+    wait_cycles(8);
+    if (!hpu_power_req)
+      fail("hpu_power_req low with test_mode set");
+    if (fetch_req_ready != '1)
+      fail($sformatf("fetch_req_ready %h with test_mode set and rst_n high, expected every partition out of reset",
+                     fetch_req_ready));
+
+    // Minimum rst_n pulse
+    fork
+      core_reset(32);
+      begin
+        bit reported;
+        reported = 0;
+        wait_cycles(9);
+        while (!rst_n) begin
+          if (!reported && (fetch_req_ready != 0 || fetch_rsp_valid != 0 || !hpu_power_req)) begin
+            fail($sformatf("test mode, %0d cycles into rst_n: fetch_req_ready %h fetch_rsp_valid %h hpu_power_req %b",
+                           core_reset_cycles, fetch_req_ready, fetch_rsp_valid, hpu_power_req));
+            reported = 1;
+          end
+          @(posedge clk);
+        end
+      end
+    join
+    wait_cycles(8);
+    for (int i = 0; i < 16; i++) begin
+      if (fetch_req_ready != '1 || !hpu_power_req) begin
+        fail($sformatf("test mode, %0d cycles after rst_n: fetch_req_ready %h hpu_power_req %b", 8 + i,
+                       fetch_req_ready, hpu_power_req));
+        break;
+      end
+      @(posedge clk);
+    end
+
+    // Back to functional mode inside a reset, so that the partitions stay in reset when their clocks stop
+    fork
+      core_reset(48);
+      begin
+        wait_cycles(12);
+        #(period_ns / 4.0);
+        test_mode = 0;
+      end
+    join
+    wait_cycles(12);
+    setup_work_region();
+    start_traffic(200);
+    wait_cores_idle(4000, "traffic after test mode");
   endtask
 
   task automatic run_reset_axi();

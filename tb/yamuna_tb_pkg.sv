@@ -616,6 +616,7 @@ package yamuna_tb_pkg;
     int beat_gap_percent;
     bit hold;
     longint hold_beat_host;
+    bit held_hosts[longint unsigned];
     int error_mode[longint unsigned];
     bit was_waiting;
     logic [57:0] waiting_address;
@@ -658,6 +659,14 @@ package yamuna_tb_pkg;
       for (int i = 0; i < 32; i++)
         count += busy[i];
       return count;
+    endfunction
+
+    // Responses for a held host line wait until it is released
+    function void hold_host(longint unsigned host_line, bit on);
+      if (on)
+        held_hosts[host_line] = 1;
+      else
+        held_hosts.delete(host_line);
     endfunction
 
     // Error injection: 1 beat 0, 2 beat 1, 3 both
@@ -747,7 +756,7 @@ package yamuna_tb_pkg;
         else if (!hold && !chance(gap_percent)) begin
           int due[$];
           for (int i = 0; i < jobs.size(); i++)
-            if (jobs[i].due <= cycle_now)
+            if (jobs[i].due <= cycle_now && !held_hosts.exists(jobs[i].host))
               due.push_back(i);
           if (due.size() > 0) begin
             int pick;
