@@ -128,3 +128,27 @@ same bytes. Cluster-full-4 judged that GDS, 25 minutes at ten jobs::
 
 Every figure equals cluster-full-3's: setup +10.8 ps, hold +10.9 ps, IR drop 0.15% on VDD and 0.12% on
 VSS.
+
+Cluster-full-5 and cluster-full-6
+---------------------------------
+
+The machine was replaced after cluster-full-4, and the partition was built again from an empty build
+folder. Its DEF and GDS came out equal byte for byte in the main build and in the clean clones of CI.
+The first attempt at cluster-full-5 was started on a build made with ``make yamuna_ic`` alone, which
+leaves out the sign-off copies of the SRAM views that ``make cluster`` writes, and 17 groups failed on
+the missing files. After ``make cluster``, cluster-full-5 (6a7a55e, 35 minutes at six jobs, beside
+mutation runs of the bench) gave SIGNOFF PASS. Cluster-full-6 judged the same layout with the bench of
+84c3455, which adds the test mode and slot 3 cases, in 20 minutes at twelve jobs::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    figures: synth_cells=34051 die_area_um2=23412 cell_area_um2=7902.5 power_mw=20.922
+             setup_slack_ns=0.010763 hold_slack_ns=0.010872
+    SIGNOFF PASS cluster: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Both runs give cluster-full-4's figures: setup +10.8 ps, hold +10.9 ps, IR drop 0.15% on VDD and 0.12%
+on VSS. Mutants: 28 of 30 caught (93.3%) and 19 of 20 in control logic (95%), with survivors 3, 23 and
+98 (runs/mutant-survivors.rst).
+

@@ -279,6 +279,51 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - passed in 41 min 57 s; mutants 90% and 80% at the top, same survivors; top GDS equal to the main build's
+   * - ci-run-5 (yamuna-ic-signoff)
+     - 7d3dff1
+     - CI on a clean clone, on the replaced machine
+     - as top-route-9
+     - 0
+     - as top-route-9
+     - 0
+     - 0 router
+     - passed in 41 min; partition and top GDS and top DEF equal byte for byte to the main build's
+   * - cluster-full-5 (cluster-signoff)
+     - 6a7a55e
+     - whole sign-off of the partition rebuilt on the replaced machine, SIGNOFF PASS
+     - +10.8 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - every group passes; IR 0.15% VDD, 0.12% VSS at 20.92 mW; 7,902.5 um2 of cells
+   * - yamuna-ic-full-9 (yamuna-ic-signoff)
+     - 84c3455
+     - whole sign-off of the top rebuilt on the replaced machine, SIGNOFF PASS
+     - +2.4 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - every group passes; IR 0.54% VDD, 0.27% VDD_HPU, 0.78% VSS at 141.98 mW; mutants 93.3% and 85%
+   * - ci-run-6 (yamuna-ic-signoff)
+     - 84c3455
+     - CI on a clean clone, with the two new bench cases
+     - as top-route-9
+     - 0
+     - as top-route-9
+     - 0
+     - 0 router
+     - passed in 40 min 39 s; mutants 93.3% and 85% (top), 93.3% and 95% (partition); GDS and DEF as the main build's
+   * - cluster-full-6 (cluster-signoff)
+     - 84c3455
+     - whole sign-off of the partition with the two new bench cases, SIGNOFF PASS
+     - +10.8 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - every group passes; IR 0.15% VDD, 0.12% VSS at 20.92 mW; mutants 93.3% and 95%
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

@@ -1,10 +1,10 @@
 Whole sign-off of the top
 =========================
 
-Eight whole runs of ``signoff run signoff/yamuna_ic.toml --record`` were made on the top. The first three
+Nine whole runs of ``signoff run signoff/yamuna_ic.toml --record`` were made on the top. The first three
 ran three jobs at a time, each on the partition views of its day; the later ones ran eight to twelve jobs
-at a time, on the partition of cluster-full-3 and then of cluster-full-4. The last, yamuna-ic-full-8,
-gave SIGNOFF PASS.
+at a time, on the partition of cluster-full-3, cluster-full-4 and then cluster-full-5. The last two,
+yamuna-ic-full-8 and yamuna-ic-full-9, gave SIGNOFF PASS.
 
 - yamuna-ic-full, on the layout of 7a7504f, was stopped at 54 minutes after the partition had been
   rebuilt under it. It had found two faults of the configuration: the AXI address bits [1:0], which the
@@ -178,6 +178,28 @@ each partition at the 20.92 mW of cluster-full-4, the top draws 142 mW in the wo
 drop is 0.54% on VDD, 0.27% on VDD_HPU and 0.78% on VSS, against the top's 2.1%. Mutants: 27 of 30 caught
 (90%), 16 of 20 in control logic (80%); the survivors are those of ci-run-2.
 
+Yamuna-ic-full-9
+----------------
+
+The machine was replaced after yamuna-ic-full-8, so both levels were built again from an empty build
+folder, and the bench gained the two cases of runs/mutant-survivors.rst. Yamuna-ic-full-9 judged the
+layout of 84c3455 in 45 minutes at ten jobs, with the partition of cluster-full-5 (same GDS) and a CI
+run beside it::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+            note: 560962 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed
+    figures: power_mw=141.98 setup_slack_ns=0.002408 hold_slack_ns=0.009344
+    SIGNOFF PASS yamuna_ic: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every layout figure equals yamuna-ic-full-8's: setup +2.4 ps, hold +9.3 ps, IR drop 0.54% on VDD, 0.27%
+on VDD_HPU and 0.78% on VSS. The netlist runs of the bench passed with the new test mode case in the
+reset_core run. Mutants: 28 of 30 caught (93.3%) and 17 of 20 in control logic (85%), with survivors 3,
+9, 93, 98 and 99.
+
 CI on a clean clone
 -------------------
 
@@ -185,3 +207,10 @@ Ci-run-3 ran ``.ci/run`` on a clean clone of e8af640 with an empty home folder a
 32 seconds. It built both levels from RTL to GDS and hand-off views, and its partition GDS, top GDS and
 top DEF were equal byte for byte to the main build's. Flat timing passed in every case on its own, without
 falling back on the row that signoff/pending still held at that commit.
+
+Two more clean clones ran ``.ci/run`` on the replaced machine. Ci-run-5, on 7d3dff1, passed in 41
+minutes. Ci-run-6, on 84c3455 with the Makefile's corrected stage order and the new bench cases, passed
+in 40 minutes 39 seconds. In both, the partition GDS, top GDS and top DEF were equal byte for byte to
+those of the main build on the same machine. Before the Makefile correction, ``make yamuna_ic`` on an
+empty build folder stopped at the top's fast-corner hold stage, which ran before the partition's fast
+view had been written. CI did not show this, because it builds the partition first.
