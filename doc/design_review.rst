@@ -100,7 +100,8 @@ not here.
        partition clocks, and can let the regulator drop VDD_HPU.
      - minor
      - ``test_mode`` opens the clamps, runs the partition clocks and holds ``hpu_power_req`` high.
-     - The scan shift simulation through every chain.
+     - The scan shift simulation through every chain. The reset_core run checks ``hpu_power_req`` high
+       and every partition following ``rst_n`` alone with ``test_mode`` set and HPU_ENABLE at 0.
    * - R13
      - Sizing the partition at 63% of its synthesized area ends at 64 to 70% once scan, the clock tree
        and hold repair are added.
