@@ -10,9 +10,7 @@ CLUSTER_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # A missing input fails the stamp, so that no stage runs on a hash that left it out.
 define stamp
 	@mkdir -p $(@D)
-	@md5sum $(1) > $@.sums
-	@{ cat $@.sums; echo '$(2)'; } | md5sum > $@.new
-	@rm $@.sums
+	@sums=$$(md5sum $(1)) && { echo "$$sums"; echo '$(2)'; } | md5sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
