@@ -324,6 +324,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 (sign-off DRC passes)
      - every group passes; IR 0.15% VDD, 0.12% VSS at 20.92 mW; mutants 93.3% and 95%
+   * - ci-run-7 (yamuna-ic-signoff)
+     - 5f73f97
+     - CI on a clean clone, after the records of this table
+     - as top-route-9
+     - 0
+     - as top-route-9
+     - 0
+     - 0 router
+     - passed in 38 min 50 s; GDS and DEF as the main build's
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

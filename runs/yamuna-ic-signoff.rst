@@ -214,3 +214,6 @@ in 40 minutes 39 seconds. In both, the partition GDS, top GDS and top DEF were e
 those of the main build on the same machine. Before the Makefile correction, ``make yamuna_ic`` on an
 empty build folder stopped at the top's fast-corner hold stage, which ran before the partition's fast
 view had been written. CI did not show this, because it builds the partition first.
+
+Ci-run-7, a clean clone of 5f73f97, which changes only documents after 84c3455, passed in 38 minutes 50
+seconds with the same partition GDS, top GDS and top DEF.
