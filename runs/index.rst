@@ -333,6 +333,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - passed in 38 min 50 s; GDS and DEF as the main build's
+   * - ci-run-8 (yamuna-ic-signoff)
+     - 0f423bc
+     - CI on a clean clone; failed in its first second
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the sign-off command refused an empty tb/pending beside signoff/pending; removed in cefe50e
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

@@ -217,3 +217,11 @@ view had been written. CI did not show this, because it builds the partition fir
 
 Ci-run-7, a clean clone of 5f73f97, which changes only documents after 84c3455, passed in 38 minutes 50
 seconds with the same partition GDS, top GDS and top DEF.
+
+Ci-run-8, on 0f423bc, failed at once. That commit had added an empty tb/pending beside signoff/pending,
+and the sign-off command stops on two lists of open items::
+
+    SIGNOFF ERROR: there are two lists of open items, tb/pending and signoff/pending; keep one
+    make: *** [Makefile:138: ci-function] Error 2
+
+The file came out again in cefe50e, and signoff/pending stays the one list.
