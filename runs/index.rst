@@ -342,6 +342,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - n/a
      - n/a
      - the sign-off command refused an empty tb/pending beside signoff/pending; removed in cefe50e
+   * - ci-run-9 (yamuna-ic-signoff)
+     - cefe50e
+     - CI on a clean clone, with the one-line stamp and tb/pending removed
+     - as top-route-9
+     - 0
+     - as top-route-9
+     - 0
+     - 0 router
+     - passed in 40 min 39 s; GDS and DEF as the main build's
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

@@ -225,3 +225,6 @@ and the sign-off command stops on two lists of open items::
     make: *** [Makefile:138: ci-function] Error 2
 
 The file came out again in cefe50e, and signoff/pending stays the one list.
+
+Ci-run-9, a clean clone of cefe50e, which also takes each stage's stamp in one line (9cf882e), passed in
+40 minutes 39 seconds with the same partition GDS, top GDS and top DEF.
