@@ -26,3 +26,8 @@ period_ns = 0.833
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: cells and macros at 63% of the core, with the 1.08 um ring
+[[goal]]
+figure = "die_area_um2"
+max = 22600

@@ -67,3 +67,8 @@ max = 3
 [[goal]]
 figure = "bench_bank_hit_cycles"
 max = 7
+
+# Outline at RTL freeze: six partitions at 63% utilization, 12 um channels at most, the south and fetch strips
+[[goal]]
+figure = "die_area_um2"
+max = 175100
