@@ -59,7 +59,9 @@ $(CLUSTER_BUILD)/1_synth.v: $(CLUSTER_BUILD)/1_synth.md5 $(CLUSTER_BUILD)/lib/co
 	$(call run_stage,1_synth,$(SYNTHESIS_RUN) $(CLUSTER_BUILD) $(CLUSTER_FILE_LIST) cluster $(CLUSTER_SDC))
 
 # FLOORPLAN
-CLUSTER_FLOORPLAN_SETTINGS = UTILIZATION=0.63 ROUTED_GROWTH=1.24 CORE_HEIGHT=148 CORE_MARGIN=1.08 \
+# ROUTED_GROWTH is the routed partition's cell area over its scan netlist's (cluster-full-6: 7,902 and
+# 6,808 um2). CORE_WIDTH holds four data SRAMs and three columns wide enough for the south pins.
+CLUSTER_FLOORPLAN_SETTINGS = UTILIZATION=0.63 ROUTED_GROWTH=1.16 CORE_WIDTH=153.792 CORE_MARGIN=1.08 \
     MACRO_HALO=1.08 TAG_CHANNEL=3 TAG_GAP=8 PIN_STRIP=3
 
 $(CLUSTER_BUILD)/2_floorplan.md5: $(CLUSTER_BUILD)/1_synth.v FORCE
@@ -177,9 +179,9 @@ $(CLUSTER_BUILD)/6_final.png: $(CLUSTER_BUILD)/6_final.def flow/cluster/picture.
 
 # CHECKS
 .PHONY: cluster cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-picture \
-    cluster-cts cluster-route cluster-views cluster-check cluster-early cluster-design clean-cluster
+    cluster-cts cluster-route cluster-views cluster-check cluster-check-routed cluster-early cluster-design clean-cluster
 
-cluster: cluster-place cluster-picture cluster-check $(CLUSTER_SIGNOFF_LIBS) cluster-route cluster-views
+cluster: cluster-place cluster-picture cluster-check $(CLUSTER_SIGNOFF_LIBS) cluster-route cluster-views cluster-check-routed
 cluster-synth: $(CLUSTER_BUILD)/1_synth.v
 cluster-floorplan: $(CLUSTER_BUILD)/2_floorplan.odb
 cluster-pdn: $(CLUSTER_BUILD)/3_pdn.odb
@@ -193,6 +195,13 @@ cluster-views: $(CLUSTER_VIEWS)
 
 cluster-check: $(CLUSTER_BUILD)/4_place.def
 	env $(CLUSTER_ENV) $(CLUSTER_FLOORPLAN_SETTINGS) $(CLUSTER_PLACE_SETTINGS) $(VIEWER_RUN) scripts/check_floorplan.tcl
+
+# The routed partition is held to the utilization target as well.
+CHECK_ROUTED_DEF ?= $(CLUSTER_BUILD)/6_final.def
+
+cluster-check-routed: $(CLUSTER_BUILD)/6_final.def
+	env $(CLUSTER_ENV) $(CLUSTER_FLOORPLAN_SETTINGS) $(CLUSTER_PLACE_SETTINGS) CHECK_STAGE=routed CHECK_DEF=$(CHECK_ROUTED_DEF) \
+	    $(VIEWER_RUN) scripts/check_floorplan.tcl
 
 cluster-early: $(CLUSTER_BUILD)/4_place.def $(CLUSTER_SIGNOFF_LIBS)
 	$(SIGNOFF) run -j $(THREADS) signoff/cluster.toml --early $(CLUSTER_BUILD)/4_place.def --out build/signoff/cluster.early

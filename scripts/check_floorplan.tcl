@@ -38,29 +38,40 @@ proc um {value} {
 }
 
 # UTILIZATION
-# Cells, taps and macros over the core, as sign-off counts it, against the specification's 63%.
-set limit 63.0
+# Standard cells and macros over the core. Taps, fill and decap cells are physical only and are left out,
+# as sign-off counts it. The routed partition must read the specification's 63% within half a point, so
+# that a core sized for less fails too; before the tree and repair only the upper bound applies.
+set target 63.0
+set tolerance 0.5
+set routed [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "routed"}]
 set used 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {![$master isFiller]} {
         lappend cells $inst
     }
+    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [string match DECAP* [$master getName]]} {
+        continue
+    }
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
-if {$utilization > $limit} {
-    fail [format "utilization %.1f%% over %.0f%%" $utilization $limit]
+set stage [expr {$routed ? "routed" : "placed"}]
+if {$utilization > $target + $tolerance} {
+    fail [format "%s utilization %.1f%% over %.1f%%" $stage $utilization [expr {$target + $tolerance}]]
+} elseif {$routed && $utilization < $target - $tolerance} {
+    fail [format "routed utilization %.1f%% under %.1f%%: the core is sized for less than %.0f%%" \
+        $utilization [expr {$target - $tolerance}] $target]
 } else {
-    pass [format "utilization %.1f%% (limit %.0f%%)" $utilization $limit]
+    pass [format "%s utilization %.1f%% (%.0f um2 of %.0f um2; target %.0f%%)" $stage $utilization $used $core_area $target]
 }
-if {![info exists ::env(UTILIZATION)] || $::env(UTILIZATION) > $limit / 100.0} {
-    fail "the flow sizes the core for a utilization other than at most [expr {$limit / 100.0}]"
+if {![info exists ::env(UTILIZATION)] || $::env(UTILIZATION) != $target / 100.0} {
+    fail "the flow sizes the core for a utilization other than [expr {$target / 100.0}]"
 } else {
     pass "the flow sizes the core for $::env(UTILIZATION) of the projected routed area"
 }

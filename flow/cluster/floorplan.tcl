@@ -11,7 +11,8 @@ source $platform/setRC.tcl
 
 # CORE SIZE
 # The core is sized from the synthesized cells: each flop grows by its scan twin, the whole then by the
-# growth expected up to routing, and macros count at their outline.
+# growth measured from the scan netlist to the routed partition, and macros count at their outline. The
+# width is fixed by the south band of SRAMs and pins, so the area sets the number of rows, rounded up.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
@@ -35,10 +36,10 @@ set core_area [expr {($routed_area + $macro_area) / $::env(UTILIZATION)}]
 
 set row_height 0.27
 set site_width 0.054
-set rows [expr {int(round($::env(CORE_HEIGHT) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+set sites [expr {int(round($::env(CORE_WIDTH) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
+set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+set core_height [expr {$rows * $row_height}]
 set margin $::env(CORE_MARGIN)
 puts [format "cells %.0f um2, with scan %.0f, projected routed %.0f, macros %.0f, core %.0f x %.2f um" \
     $cell_area $scan_area $routed_area $macro_area $core_width $core_height]
