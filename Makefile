@@ -131,12 +131,20 @@ define listed_miss
 	@$(2) || { grep -q '^$(1)[[:space:]]' signoff/pending && echo "$(1) fails, as signoff/pending lists"; }
 endef
 
-.PHONY: ci ci-function ci-cluster ci-yamuna_ic
-ci: ci-function ci-cluster ci-yamuna_ic
+# The function checks of each level need no layout, so they run beside the layout flow, which goes
+# level by level. Each of the three takes THREADS cores.
+.PHONY: ci ci-function ci-function-cluster ci-function-yamuna_ic ci-layout ci-cluster ci-yamuna_ic
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-function-cluster ci-function-yamuna_ic ci-layout
 
-ci-function:
-	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/cluster.ci
-	$(SIGNOFF) run signoff/yamuna_ic.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/yamuna_ic.ci
+ci-function: ci-function-cluster ci-function-yamuna_ic
+
+ci-function-cluster ci-function-yamuna_ic: ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$*.ci
+
+ci-layout:
+	$(MAKE) ci-cluster
+	$(MAKE) ci-yamuna_ic
 
 ci-cluster: cluster cluster-final-equivalence
 	python3 scripts/check_flow_results.py --level cluster \
