@@ -326,30 +326,45 @@ Floorplan
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The outline is sized from the first synthesis (run "first synthesis" in the run records). The cell area
-of the scan netlist is multiplied by 1.24 for its growth up to routing, the macros are added at their
-outline, and the sum is placed at 63% utilization. We size from this projected routed area, because 63%
-of the synthesized area ends at 64 to 70% once scan, the clock tree and hold repair have added their
-cells. The figures below are measured.
+The outline is sized from the synthesized cells and the growth that the routed partition showed. The
+cell area of the scan netlist (each flop replaced by its scan twin) is multiplied by 1.16, the growth
+measured from the scan netlist to the routed partition in run cluster-full-6 (6,808 um2 to 7,902 um2).
+The macros are added at their outline, and the sum is placed at 63% utilization. The first outline
+used a projected growth of 1.24, and the routed partition then read 60.6%.
+
+Utilization is the area of the standard cells and macros over the core area. Taps, fill and decap
+cells are physical only and are left out, as sign-off counts it. The project's floorplan check holds
+the routed partition to 63% within half a point, so a core sized for less fails as well.
+
+The width is fixed and the height follows from the area. The width holds the four data SRAMs
+(16.72 um each) and three logic columns of about 29 um. The middle column carries about 180 south pins
+at three tracks each (26 um), and each outer column holds two tag SRAMs and the bank logic beside its
+data SRAMs' pins. A narrower core would push the south pins over the SRAMs. The north edge gives each
+fetch unit 38 um for its 67 ports. The height is the crossbar's vertical reach, from the fetch units
+under the north edge to the bank logic above the SRAM band, and shortening it shortens the crossbar's
+128-bit paths. The height also sets the strip's aspect ratio, which a shorter partition brings closer
+to 6:1.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - item
+   * - item (run cluster-outline-1)
      - measured
-   * - synthesized area, cells and macros
-     - 11,779 um2
-   * - of it, the eight SRAM macros
-     - 5,751 um2
-   * - core (548 rows)
-     - 154.17 x 147.96 um
-   * - die
-     - 156.33 x 150.12 um
+   * - synthesized cells, with scan twins
+     - 6,000 um2, 6,808 um2
+   * - the eight SRAM macros
+     - 5,890 um2
+   * - core (528 rows)
+     - 153.792 x 142.56 um
+   * - die, with a 1.08 um ring
+     - 155.952 x 144.72 um, 22,569 um2
    * - utilization after placement
-     - 57.6%
+     - 59.4%
+   * - utilization after routing
+     - 62.9%
    * - setup slack after placement, slow corner, OCV and uncertainty, ideal clocks
-     - WNS 0 ps, worst slack +18 ps
+     - worst slack +27.7 ps
 
 The four data SRAMs stand in a band along the south, 84 um tall, in two pairs that face a logic column
 (MY, column, R0). The miss unit and the refill pins lie between the pairs, and each tag SRAM stands in
@@ -360,26 +375,30 @@ in R0.
 Die
 ~~~
 
+The die follows from the partition's outline. The figures are those of run yamuna-ic-outline-1.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - item
      - size
-   * - six partitions and five channels of at most 12 um
-     - at most about 998 um wide
+   * - six partitions at a 166.32 um pitch, five channels of 10.368 um, 3.456 um at each end
+     - 994.464 um wide
    * - VDD_HPU fetch-buffer strip (10 rows)
      - 2.7 um
    * - partition row
-     - 150.12 um
-   * - south strip of top rows
-     - about 24 um
-   * - die height
-     - about 177 um
+     - 144.72 um
+   * - south strip of top rows (89 rows), with four rows of gap on each side of the partition row
+     - 24.03 um
+   * - die height, with the 1.08 um ring
+     - 175.77 um
+   * - die area
+     - 174,797 um2
 
-The strip is about 5.6:1, close to the 6:1 of the requirements. No channel is wider than 12 um, so there
-is no top area between partitions and the top's logic stands in the middle of the south strip. The
-middle of ``u_cluster_0`` lies about 420 um from the DMA pins.
+The strip is 5.66:1, close to the 6:1 of the requirements. No channel is wider than 12 um, so there is
+no top area between partitions and the top's logic stands in the middle of the south strip. The middle
+of ``u_cluster_0`` lies about 416 um from the DMA pins.
 
 Edges and pins
 ~~~~~~~~~~~~~~
