@@ -156,6 +156,55 @@ not here.
        reads past a table's end as don't-care.
      - None. The bench's DMA responder returns only issued IDs.
 
+The outline was changed at RTL freeze, and a reviewer who had no part in the change read the
+requirements, the specification and the new floorplan sections. It found no serious fault and the five
+minor cases below, each adopted with its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The plan left taps out of utilization "as sign-off counts it", but sign-off counts cells, taps
+       and macros. On the new outline sign-off reads 63.4% where the plan read 62.9%.
+     - minor
+     - Utilization is cells, taps and macros over the core, as sign-off counts it, in the plan and in
+       the floorplan check.
+     - The floorplan check on the routed partition (``cluster-check-routed``), run cluster-outline-1.
+   * - F2
+     - The plan justified the lower core by a shorter crossbar. On the routed partition the line-buffer
+       registers of three of the four units lie inside the SRAM band, beside the read pins, so the
+       crossbar does not span the height.
+     - minor
+     - The plan names the fetch-port paths, from the north pins down to the units' registers, as the
+       ones that span the height, and the aspect ratio as the second reason.
+     - The placement of run cluster-outline-1.
+   * - F3
+     - The plan named the line-buffer and bank-hit cycles as the limiting paths. At sign-off the 20 worst
+       setup endpoints are fetch-port paths (+6.9 ps), each with about 300 ps of hold buffers that the
+       -60 ps minimum input delay calls for, and the insertion delay is about 355 ps, not 300.
+     - minor
+     - The timing budget section names the fetch inputs and their hold buffers, and the clock section
+       gives about 350 ps.
+     - Partition sign-off, run cluster-outline-1.
+   * - F4
+     - The power section put the first bump row 12 um from the south edge and all same-rail bumps about
+       68 um apart. The row is centred in the south strip at 13.1 um, and its VDD bumps, the only ones
+       on the die, are 96 um apart.
+     - minor
+     - The figures are corrected.
+     - The bump file that the top's floorplan check compares (``yamuna_ic-check``).
+   * - F5
+     - The die table did not add up: the two gaps of four rows beside the partition row were left out.
+     - minor
+     - The gaps have a line of their own.
+     - The die size that the top's floorplan prints, run yamuna-ic-outline-1.
+
 The Murphi models of the invalidation protocol and the refill pipeline (design plan, section Protocol
 model checking) found four more faults in the first rules. Each fix is a rule of the interface
 specification.

@@ -163,7 +163,7 @@ The top has two trees from ``clk``, built in this order.
   clock gate and the next trunk buffer. Each gate stands under its partition's clock pin and drives the
   pin through a buffer, since the kit's smallest gate gives a slow edge into the pin.
 
-A partition's registers sit the insertion delay of its timing view after its clock pin (about 300 ps at
+A partition's registers sit the insertion delay of its timing view after its clock pin (about 350 ps at
 the slow corner). On placement and global-route estimates the flow puts buffers ahead of each partition's
 gate until the six partitions are clocked within 20 ps of the latest, and then buffers ahead of the register
 tree until the mean arrival at the partitions' registers equals the mean arrival at the top's registers
@@ -332,18 +332,21 @@ measured from the scan netlist to the routed partition in run cluster-full-6 (6,
 The macros are added at their outline, and the sum is placed at 63% utilization. The first outline
 used a projected growth of 1.24, and the routed partition then read 60.6%.
 
-Utilization is the area of the standard cells and macros over the core area. Taps, fill and decap
-cells are physical only and are left out, as sign-off counts it. The project's floorplan check holds
-the routed partition to 63% within half a point, so a core sized for less fails as well.
+Utilization is the area of the standard cells, taps and macros over the core area, as sign-off counts
+it. Fill and decap cells are left out. The sizing above leaves the taps out (about 110 um2), so the
+routed partition reads about half a point over 63%. The project's floorplan check holds the routed
+partition to 63% within half a point, so a core sized for less fails as well.
 
 The width is fixed and the height follows from the area. The width holds the four data SRAMs
 (16.72 um each) and three logic columns of about 29 um. The middle column carries about 180 south pins
 at three tracks each (26 um), and each outer column holds two tag SRAMs and the bank logic beside its
 data SRAMs' pins. A narrower core would push the south pins over the SRAMs. The north edge gives each
-fetch unit 38 um for its 67 ports. The height is the crossbar's vertical reach, from the fetch units
-under the north edge to the bank logic above the SRAM band, and shortening it shortens the crossbar's
-128-bit paths. The height also sets the strip's aspect ratio, which a shorter partition brings closer
-to 6:1.
+fetch unit 38 um for its 67 ports. The placer puts the line-buffer registers of most fetch units beside the
+data SRAMs' read pins, inside the band, so the crossbar's 128-bit paths are short and do not span the
+height. The paths that do span it are the fetch ports, from the north pins down to the units' address
+registers and line buffers, and the tightest setup paths of the partition are of that kind. A lower
+core shortens them, and it brings the strip's aspect ratio closer to 6:1, where a narrower one would
+move it away.
 
 .. list-table::
    :header-rows: 1
@@ -361,8 +364,8 @@ to 6:1.
      - 155.952 x 144.72 um, 22,569 um2
    * - utilization after placement
      - 59.4%
-   * - utilization after routing
-     - 62.9%
+   * - utilization after routing (cells, taps and macros)
+     - 63.4%
    * - setup slack after placement, slow corner, OCV and uncertainty, ideal clocks
      - worst slack +27.7 ps
 
@@ -389,8 +392,10 @@ The die follows from the partition's outline. The figures are those of run yamun
      - 2.7 um
    * - partition row
      - 144.72 um
-   * - south strip of top rows (89 rows), with four rows of gap on each side of the partition row
+   * - south strip of top rows (89 rows)
      - 24.03 um
+   * - gaps of four rows below and above the partition row
+     - 2 x 1.08 um
    * - die height, with the 1.08 um ring
      - 175.77 um
    * - die area
@@ -490,7 +495,10 @@ The fetch inputs end at the port registers, and the outputs start at the respons
 registered ready state. The top has no room for hold buffers on a fetch input, so the partition holds its
 fetch inputs against data that arrives up to 60 ps before its mean clock arrival (a minimum input delay
 of -60 ps). That covers the offset between the partition's clock and the top's, and the derates on their
-separate clock paths. The clamp's AND gate takes about 20 ps at light load and up to 45 ps into 5.8 fF,
+separate clock paths. The hold buffers that it calls for take most of the 408 ps left inside: on the
+routed partition of run cluster-outline-1 the fetch inputs are the tightest setup paths, and the worst
+(``fetch_req_addr`` to a unit's queued address, +6.9 ps) carries eight of them, about 300 ps at the slow
+corner. The tag read and compare of the bank hit has +29 ps. The clamp's AND gate takes about 20 ps at light load and up to 45 ps into 5.8 fF,
 so a clamp that drives a long wire uses most of the 40 ps of skew and margin. The outputs that the
 partition reset gates start at the partition's own reset register (see the section Resets).
 
@@ -506,9 +514,9 @@ partition's grid is M1 rails with M5 and M6 straps, and its supply pins are the 
 M7 straps onto those pins and M8 and M9 above.
 
 Bumps stand on a 48 um grid over the whole outline. A bump over a partition carries VDD_HPU, one over the
-top's own area VDD, and VSS alternates with them, so same-rail bumps are about 68 um apart. With the first
-row centred 12 um from the south edge, that row lies over the south strip and carries VDD, and the three
-rows above it lie over the partitions.
+top's own area VDD, and VSS alternates with them, so VDD_HPU and VSS bumps are about 68 um apart. The first row is centred in the south strip, 13.1 um
+from the south edge, and carries the die's only VDD bumps, 96 um apart. The three rows above it lie over
+the partitions, and no row lies over the fetch-buffer strip.
 
 The IR limit is 3% at 1.25 times the workload's peak power. Static drop scales with current, so this is
 3% / 1.25 = 2.4% at the workload's power, which sign-off measures. The drops of the two levels add, so
@@ -531,7 +539,7 @@ the limit is shared out.
      - 2.4%
      - at the workload's power
 
-A rough estimate of 28 mW a partition (about 1.2 W/mm2 over its core), with the SRAMs at 2.0 mW per data
+A rough estimate of 28 mW a partition (about 1.3 W/mm2 over its core), with the SRAMs at 2.0 mW per data
 SRAM and 0.4 mW per tag SRAM, gives about 4% at the top with one feed point a bump and about 2% with feed
 points over each bump's footprint. The top's share therefore needs feed points over the footprint and
 M8 and M9 straps of both rails as dense as the rules allow, and even then its margin is small. An IR run

@@ -38,9 +38,9 @@ proc um {value} {
 }
 
 # UTILIZATION
-# Standard cells and macros over the core. Taps, fill and decap cells are physical only and are left out,
-# as sign-off counts it. The routed partition must read the specification's 63% within half a point, so
-# that a core sized for less fails too; before the tree and repair only the upper bound applies.
+# Standard cells, taps and macros over the core, as sign-off counts it; fill and decap cells are left out.
+# The routed partition must read the specification's 63% within half a point, so that a core sized for
+# less fails too. Before the tree and repair only the upper bound applies.
 set target 63.0
 set tolerance 0.5
 set routed [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "routed"}]
@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
     } elseif {![$master isFiller]} {
         lappend cells $inst
     }
-    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [string match DECAP* [$master getName]]} {
+    if {[$master isFiller] || [string match DECAP* [$master getName]]} {
         continue
     }
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
