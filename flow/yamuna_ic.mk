@@ -62,11 +62,43 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.md5 $(TOP_BUILD)/lib/copi
 	$(call top_stage,2_floorplan,env $(TOP_ENV) $(LAYOUT_RUN) flow/yamuna_ic/floorplan.tcl)
 
 # POWER GRID
+# The grid stage reads the UPF, which names the switched domain's instances and its supply.
+TOP_UPF := upf/yamuna_ic.upf
+
 $(TOP_BUILD)/3_pdn.md5: $(TOP_BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(TOP_BUILD)/2_floorplan.odb flow/yamuna_ic/pdn.tcl flow/common/kit.tcl,)
+	$(call stamp,$(TOP_BUILD)/2_floorplan.odb $(TOP_UPF) flow/yamuna_ic/pdn.tcl flow/common/power_intent.tcl flow/common/kit.tcl,)
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.md5
-	$(call top_stage,3_pdn,env $(TOP_ENV) $(LAYOUT_RUN) flow/yamuna_ic/pdn.tcl)
+	$(call top_stage,3_pdn,env $(TOP_ENV) UPF_FILE=$(TOP_UPF) $(LAYOUT_RUN) flow/yamuna_ic/pdn.tcl)
+
+# Copies of the UPF with one fault each must stop the grid stage: an element misspelt, a partition's VDD
+# pin put on the always-on net, and the switched supply renamed. Each runs in a folder of its own beside the
+# floorplan, and the first two must fail on the UPF check's own message.
+TOP_UPF_FAULT_DIR := $(TOP_BUILD)/upf_fault
+TOP_UPF_FAULTS := element rail supply
+TOP_UPF_FAULT_element := s/u_fetch_in_buffer_2/u_fetch_in_bufer_2/
+TOP_UPF_FAULT_rail := s|u_cluster_4/VDD u_cluster_5/VDD|u_cluster_4/VDD|; s|^connect_supply_net VDD -ports VDD$$|connect_supply_net VDD -ports {VDD u_cluster_5/VDD}|
+TOP_UPF_FAULT_supply := s/VDD_HPU/VDD_SWITCHED/g
+TOP_UPF_FAULT_MESSAGE_element := element u_fetch_in_bufer_2 of PD_HPU matches no instance
+TOP_UPF_FAULT_MESSAGE_rail := u_cluster_5/VDD is connected to VDD, but PD_HPU
+
+.PHONY: yamuna_ic-upf-fault
+yamuna_ic-upf-fault: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/lib/copied
+	@status=0; \
+	$(foreach fault,$(TOP_UPF_FAULTS),\
+	folder=$(TOP_UPF_FAULT_DIR)/$(fault); rm -rf $$folder; mkdir -p $$folder; \
+	ln -s $(abspath $(TOP_BUILD)/lib) $$folder/lib; ln -s $(abspath $(TOP_BUILD)/2_floorplan.odb) $$folder/2_floorplan.odb; \
+	sed '$(TOP_UPF_FAULT_$(fault))' $(TOP_UPF) > $$folder/yamuna_ic.upf; \
+	if cmp -s $(TOP_UPF) $$folder/yamuna_ic.upf; then \
+	    echo "FAULT FAIL $(fault): the edit did not change the UPF"; status=1; \
+	elif env $(TOP_ENV) BUILD_DIR=$$folder UPF_FILE=$$folder/yamuna_ic.upf $(LAYOUT_RUN) flow/yamuna_ic/pdn.tcl > $$folder/pdn.log 2>&1; then \
+	    echo "FAULT FAIL $(fault): the grid stage passed"; status=1; \
+	elif [ -n "$(TOP_UPF_FAULT_MESSAGE_$(fault))" ] && ! grep -q '$(TOP_UPF_FAULT_MESSAGE_$(fault))' $$folder/pdn.log; then \
+	    echo "FAULT FAIL $(fault): the grid stage failed, but not on the UPF check"; tail -3 $$folder/pdn.log; status=1; \
+	else \
+	    echo "FAULT PASS $(fault): the grid stage failed"; grep -m1 -i error $$folder/pdn.log; \
+	fi;) \
+	exit $$status
 
 # BUMP FEED POINTS
 # The committed sign-off sources must equal those of the grid just built: yamuna_ic-check compares them, and

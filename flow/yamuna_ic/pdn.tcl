@@ -15,18 +15,16 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 
 # The partitions' own VDD pin is the switched rail VDD_HPU at the top. The global rules follow neither a
-# region nor a later rule for the same pin, so the partitions and the cells of the strip (fetch port
-# buffers and taps) are moved to VDD_HPU here, and counted.
-set hpu [odb::dbNet_create $block VDD_HPU]
+# region nor a later rule for the same pin, so the switched domain's instances, as the UPF names them, and
+# the taps of its fence are moved to its supply here, and counted.
+source $::env(FLOW_COMMON)/power_intent.tcl
+set switched [read_switched_domain $::env(UPF_FILE) [$block findRegion hpu]]
+set hpu [odb::dbNet_create $block [dict get $switched supply]]
 $hpu setSpecial
 $hpu setSigType POWER
-set region [$block findRegion hpu]
-set clusters [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "cluster"} continue
-  set inst
-}]
+set clusters [dict get $switched partitions]
 set moved 0
-foreach inst [concat $clusters [$region getRegionInsts]] {
+foreach inst [dict get $switched instances] {
   set pin [$inst findITerm VDD]
   if {$pin ne "NULL"} {
     $pin connect $hpu
