@@ -6,7 +6,6 @@ import os
 import re
 import sys
 
-PARTITIONS = 6
 PARTITION_CELL = "cluster"
 BUFFER_CELL = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER_CELL = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
@@ -84,6 +83,102 @@ class Reader:
     def skip_to(self, value):
         while self.next()[1] != value:
             pass
+
+
+# POWER INTENT
+# The UPF is Tcl. Its commands are split into words by Tcl's quoting rules, and a substitution, which a
+# check can't evaluate, stops the read.
+def upf_commands(text):
+    commands = []
+    words = []
+    word = None
+    depth = 0
+    position = 0
+    while position < len(text):
+        char = text[position]
+        if depth:
+            if char == "{":
+                depth += 1
+            elif char == "}":
+                depth -= 1
+                if not depth:
+                    position += 1
+                    continue
+            elif char == "\\":
+                word += char
+                position += 1
+                char = text[position]
+            word += char
+        elif char == "\\" and text[position + 1:position + 2] == "\n":
+            if word is not None:
+                words.append(word)
+                word = None
+            position += 1
+        elif char in "\n;":
+            if word is not None:
+                words.append(word)
+                word = None
+            if words:
+                commands.append(words)
+            words = []
+        elif char in " \t\r":
+            if word is not None:
+                words.append(word)
+                word = None
+        elif char == "#" and not words and word is None:
+            while position < len(text) and text[position] != "\n":
+                position += 1
+            continue
+        elif char in "[$\"":
+            line = text.count("\n", 0, position) + 1
+            raise NetlistError(f"line {line}: '{char}' substitution or quoting is not read")
+        elif char == "{" and word is None:
+            word = ""
+            depth = 1
+        else:
+            word = (word or "") + char
+        position += 1
+    if depth:
+        raise NetlistError("unbalanced braces")
+    if word is not None:
+        words.append(word)
+    if words:
+        commands.append(words)
+    return commands
+
+
+def read_switched_domain(path):
+    with open(path) as handle:
+        commands = upf_commands(handle.read())
+    domains = {}
+    for words in commands:
+        if words[0] != "create_power_domain":
+            continue
+        options = {}
+        name = None
+        rest = words[1:]
+        while rest:
+            word = rest.pop(0)
+            if word in ("-elements", "-exclude_elements", "-scope", "-supply"):
+                options[word] = rest.pop(0).split()
+            elif word.startswith("-"):
+                options[word] = True
+            else:
+                name = word
+        if name is None:
+            raise NetlistError(f"create_power_domain without a name in {path}")
+        domains[name] = options
+    switched = [name for name, options in domains.items() if "-include_scope" not in options]
+    if len(switched) != 1:
+        raise NetlistError(f"{len(switched)} domains without the top scope in {path}, expected one switched domain")
+    elements = domains[switched[0]].get("-elements", [])
+    if not elements:
+        raise NetlistError(f"switched domain {switched[0]} has no elements in {path}")
+    return switched[0], elements
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
 # MODULES
@@ -406,21 +501,30 @@ def fan_in_cone(connectivity, net):
 
 
 # CHECKS
-def check(connectivity, block_ports, top_ports):
+def check(connectivity, block_ports, top_ports, domain):
     violations = []
     clamp_enables = collections.defaultdict(collections.Counter)
     clamp_of_pin = []
     used_clamps = set()
     fetch_pins = 0
 
-    partitions = {}
+    # Switched domain
+    # The partitions are the UPF elements that are partition instances, numbered west to east by name as the
+    # floorplan places them. The other elements hold the fetch-port buffers.
+    domain_name, elements = domain
+    instance_names = connectivity.instances.keys()
+    for element in elements:
+        if element not in connectivity.instances and not any(under(name, element) for name in instance_names):
+            violations.append(f"{domain_name} element {element}: matches no instance of the netlist")
+    partition_names = sorted((element for element in elements
+                              if connectivity.instances.get(element, ("",))[0] == PARTITION_CELL), key=natural_key)
+    if not partition_names:
+        violations.append(f"{domain_name}: no element is an instance of '{PARTITION_CELL}'")
     for name, (cell, pins) in connectivity.instances.items():
-        match = re.fullmatch(r"u_cluster_(\d+)", name)
-        if cell == PARTITION_CELL and match:
-            partitions[int(match.group(1))] = name
-    for index in range(PARTITIONS):
-        if index not in partitions:
-            violations.append(f"u_cluster_{index}: instance of '{PARTITION_CELL}' not found")
+        if cell == PARTITION_CELL and name not in partition_names:
+            violations.append(f"{name}: instance of '{PARTITION_CELL}' outside the switched domain {domain_name}")
+    buffer_elements = [element for element in elements if element not in partition_names]
+    partitions = dict(enumerate(partition_names))
 
     for number, instance in sorted(partitions.items()):
         pins = connectivity.instances[instance][1]
@@ -440,11 +544,11 @@ def check(connectivity, block_ports, top_ports):
                 top_index = width * number + (0 if bit_index is None else bit_index - offset)
                 fetch_pins += port.startswith("fetch_")
                 if port.startswith("fetch_") and direction == "output":
-                    violations += check_fetch_output(connectivity, pin_name, net, number, port, top_index, top_ports)
+                    violations += check_fetch_output(connectivity, pin_name, net, buffer_elements, port, top_index, top_ports)
                 elif port.startswith("fetch_"):
-                    violations += check_fetch_input(connectivity, pin_name, net, number, port, top_index, top_ports)
+                    violations += check_fetch_input(connectivity, pin_name, net, buffer_elements, port, top_index, top_ports)
                 else:
-                    found, clamp = check_clamped_output(connectivity, pin_name, net, number)
+                    found, clamp = check_clamped_output(connectivity, pin_name, net, number, elements)
                     violations += found
                     if clamp:
                         used_clamps.add(clamp)
@@ -470,10 +574,10 @@ def check(connectivity, block_ports, top_ports):
             continue
         registers, ports = fan_in_cone(connectivity, enable)
         if "test_mode" not in ports:
-            violations.append(f"clamp enable {enable} of u_cluster_{number}: test_mode is not in its input cone")
+            violations.append(f"clamp enable {enable} of {partitions[number]}: test_mode is not in its input cone")
         if not any(under(register, "u_power_sequencer") for register in registers):
-            violations.append(f"clamp enable {enable} of u_cluster_{number}: no power sequencer register in its input cone")
-    if len({enable for enable, inverted in enables.values()} - {None}) not in (0, 1, PARTITIONS):
+            violations.append(f"clamp enable {enable} of {partitions[number]}: no power sequencer register in its input cone")
+    if len({enable for enable, inverted in enables.values()} - {None}) not in (0, 1, len(partitions)):
         violations.append(f"clamp enables: {len(enables)} partitions share {len(set(enables.values()))} enables, "
                           f"expected one or one for each partition")
     enable = None
@@ -494,8 +598,8 @@ def loads_and_ports(connectivity, net):
 
 
 # A buffer between a partition pin and its clamp would be powered from VDD with a floating input
-# while VDD_HPU is off, so the clamp must be the only load.
-def check_clamped_output(connectivity, pin_name, net, number):
+# while VDD_HPU is off, so the clamp must be the only load, and it must stand outside the switched domain.
+def check_clamped_output(connectivity, pin_name, net, number, elements):
     if net is None:
         return [f"{pin_name}: not connected to a clamp"], None
     problems = []
@@ -514,6 +618,8 @@ def check_clamped_output(connectivity, pin_name, net, number):
         else:
             others.append(f"{instance}/{pin} ({cell})")
     shown = ", ".join(others[:4]) + (f" and {len(others) - 4} more" if len(others) > 4 else "")
+    if clamp is not None and any(under(clamp, element) for element in elements):
+        problems.append(f"{pin_name}: clamp {clamp} is inside the switched domain")
     if clamp is None:
         problems.append(f"{pin_name}: net {net} drives no clamp of u_clamp_{number}, loads: {shown or 'none'}")
     elif others:
@@ -521,7 +627,7 @@ def check_clamped_output(connectivity, pin_name, net, number):
     return problems, clamp
 
 
-def check_fetch_output(connectivity, pin_name, net, number, port, top_index, top_ports):
+def check_fetch_output(connectivity, pin_name, net, buffer_elements, port, top_index, top_ports):
     if net is None:
         return [f"{pin_name}: not connected"]
     loads, ports = loads_and_ports(connectivity, net)
@@ -529,8 +635,8 @@ def check_fetch_output(connectivity, pin_name, net, number, port, top_index, top
         return [f"{pin_name}: net {net} must drive exactly one fetch-port buffer, drives {len(loads)} load(s) and {len(ports)} port(s)"]
     instance, pin = loads[0]
     cell = connectivity.cell(instance)
-    if pin != "A" or not BUFFER_CELL.match(cell) or not under(instance, f"u_fetch_out_buffer_{number}"):
-        return [f"{pin_name}: net {net} drives {instance}/{pin} ({cell}), not a buffer of u_fetch_out_buffer_{number}"]
+    if pin != "A" or not BUFFER_CELL.match(cell) or not any(under(instance, element) for element in buffer_elements):
+        return [f"{pin_name}: net {net} drives {instance}/{pin} ({cell}), not a buffer of the switched domain"]
     expected = f"{port}[{top_index}]" if top_ports.get(port) else port
     net = connectivity.net_of(instance, "Y")
     for _ in range(16):
@@ -546,7 +652,7 @@ def check_fetch_output(connectivity, pin_name, net, number, port, top_index, top
     return [f"{pin_name}: buffer chain to {expected} too long"]
 
 
-def check_fetch_input(connectivity, pin_name, net, number, port, top_index, top_ports):
+def check_fetch_input(connectivity, pin_name, net, buffer_elements, port, top_index, top_ports):
     if net is None:
         return [f"{pin_name}: not connected"]
     expected = f"{port}[{top_index}]" if top_ports.get(port) else port
@@ -555,8 +661,8 @@ def check_fetch_input(connectivity, pin_name, net, number, port, top_index, top_
         return [f"{pin_name}: net {net} is not driven by one fetch-port buffer"]
     instance, pin = drivers[0]
     cell = connectivity.cell(instance)
-    if not BUFFER_CELL.match(cell) or not under(instance, f"u_fetch_in_buffer_{number}"):
-        return [f"{pin_name}: driven by {instance} ({cell}), not a buffer of u_fetch_in_buffer_{number}"]
+    if not BUFFER_CELL.match(cell) or not any(under(instance, element) for element in buffer_elements):
+        return [f"{pin_name}: driven by {instance} ({cell}), not a buffer of the switched domain"]
     net = connectivity.net_of(instance, "A")
     for _ in range(16):
         drivers = connectivity.drivers.get(net, [])
@@ -578,6 +684,8 @@ def main():
     parser.add_argument("--top", default="yamuna_ic")
     parser.add_argument("--block-source", default="rtl/cluster/cluster.sv",
                         help="Verilog that declares the partition's ports")
+    parser.add_argument("--upf", default="upf/yamuna_ic.upf",
+                        help="power intent that names the switched domain's elements")
     parser.add_argument("--cell-models", default=None,
                         help="folder of the kit's Verilog cell models")
     arguments = parser.parse_args()
@@ -590,6 +698,7 @@ def main():
             raise NetlistError(f"no cell models in {cell_folder}")
         cell_directions = read_cell_directions(model_files)
         block_ports = read_block_ports(arguments.block_source, PARTITION_CELL)
+        domain = read_switched_domain(arguments.upf)
         modules = read_netlist(arguments.netlist)
         if arguments.top not in modules:
             raise NetlistError(f"no module '{arguments.top}' in the netlist")
@@ -604,13 +713,14 @@ def main():
         print("CLAMPS FAIL (netlist not read)")
         return 1
 
-    violations, enable, clamps, fetch_pins = check(connectivity, block_ports, top_ports)
+    violations, enable, clamps, fetch_pins = check(connectivity, block_ports, top_ports, domain)
     for violation in violations:
         print(f"VIOLATION {violation}")
     verdict = "PASS" if not violations else "FAIL"
     enable_name = "(none)" if enable is None else enable[0] + (" inverted" if enable[1] else "")
     print(f"CLAMPS {verdict} {len(violations)} violation(s), {clamps} clamped partition outputs, "
-          f"{fetch_pins} fetch pins, clamp enable from {enable_name}, netlist {arguments.netlist}")
+          f"{fetch_pins} fetch pins, clamp enable from {enable_name}, switched domain {domain[0]} of {arguments.upf}, "
+          f"netlist {arguments.netlist}")
     return 0 if not violations else 1
 
 
