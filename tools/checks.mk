@@ -4,6 +4,7 @@ CHECK_THREADS := 2
 
 # The netlists under check. The placed top can be given instead of the synthesized one.
 CHECK_TOP_NETLIST ?= build/yamuna_ic/1_synth.v
+CHECK_UPF ?= upf/yamuna_ic.upf
 CHECK_CLUSTER_NETLIST ?= build/cluster/1_synth.v
 CHECK_VT_DESIGNS ?= $(CHECK_TOP_NETLIST) $(CHECK_CLUSTER_NETLIST)
 
@@ -18,7 +19,7 @@ endef
 check-clamps:
 	$(call require,$(CHECK_TOP_NETLIST))
 	@mkdir -p $(CHECKS_BUILD)
-	set -o pipefail; python3 scripts/check_clamps.py $(CHECK_TOP_NETLIST) | tee $(CHECKS_BUILD)/clamps.log
+	set -o pipefail; python3 scripts/check_clamps.py --upf $(CHECK_UPF) $(CHECK_TOP_NETLIST) | tee $(CHECKS_BUILD)/clamps.log
 
 # The placed top is checked on a netlist written from its DEF, so that buffers added by placement count.
 CHECK_TOP_PLACED_DEF ?= build/yamuna_ic/4_place.def
@@ -35,12 +36,26 @@ check-clamps-placed:
 	   echo 'write_verilog $(CHECKS_BUILD)/placed/yamuna_ic.v'; } > $(CHECKS_BUILD)/placed/write_netlist.tcl
 	$(VIEWER_RUN) $(CHECKS_BUILD)/placed/write_netlist.tcl > $(CHECKS_BUILD)/placed/write_netlist.log 2>&1 \
 	    || { tail -5 $(CHECKS_BUILD)/placed/write_netlist.log; exit 1; }
-	set -o pipefail; python3 scripts/check_clamps.py $(CHECKS_BUILD)/placed/yamuna_ic.v | tee $(CHECKS_BUILD)/placed/clamps.log
+	set -o pipefail; python3 scripts/check_clamps.py --upf $(CHECK_UPF) $(CHECKS_BUILD)/placed/yamuna_ic.v | tee $(CHECKS_BUILD)/placed/clamps.log
 
 check-clamps-fault:
 	$(call require,$(CHECK_TOP_NETLIST))
 	set -o pipefail; scripts/clamp_fault.sh $(CHECK_TOP_NETLIST) $(CHECKS_BUILD)/clamp_fault \
 	    | tee $(CHECKS_BUILD)/clamp_fault.log
+
+# A copy of the UPF with one element of the switched domain misspelt must fail, on that element.
+check-clamps-upf-fault:
+	$(call require,$(CHECK_TOP_NETLIST) $(CHECK_UPF))
+	@mkdir -p $(CHECKS_BUILD)/clamp_upf_fault
+	sed 's/u_fetch_in_buffer_2/u_fetch_in_bufer_2/' $(CHECK_UPF) > $(CHECKS_BUILD)/clamp_upf_fault/yamuna_ic.upf
+	@if python3 scripts/check_clamps.py --upf $(CHECKS_BUILD)/clamp_upf_fault/yamuna_ic.upf $(CHECK_TOP_NETLIST) \
+	    > $(CHECKS_BUILD)/clamp_upf_fault/clamps.log; then \
+	    echo "FAULT FAIL the clamp check passed a UPF with a misspelt element"; exit 1; \
+	fi
+	@grep -m1 'element u_fetch_in_bufer_2' $(CHECKS_BUILD)/clamp_upf_fault/clamps.log \
+	    || { echo "FAULT FAIL the clamp check failed, but not on the misspelt element"; exit 1; }
+	@tail -1 $(CHECKS_BUILD)/clamp_upf_fault/clamps.log
+	@echo "FAULT PASS the clamp check failed on the misspelt element"
 
 # THRESHOLD VOLTAGE MIX
 check-vt:
@@ -123,7 +138,7 @@ reset-sim-fault:
 
 # ALL
 checks: check-clamps check-vt reset-sim
-checks-faults: check-clamps-fault check-vt-fault reset-sim-fault
+checks-faults: check-clamps-fault check-clamps-upf-fault check-vt-fault reset-sim-fault
 
-.PHONY: check-clamps check-clamps-placed check-clamps-fault check-vt check-vt-fault reset-sim reset-sim-rtl reset-sim-netlist \
+.PHONY: check-clamps check-clamps-placed check-clamps-fault check-clamps-upf-fault check-vt check-vt-fault reset-sim reset-sim-rtl reset-sim-netlist \
     reset-sim-fault checks checks-faults
