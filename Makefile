@@ -5,6 +5,7 @@ include tools/tools.mk
 -include tools/checks.mk
 include flow/cluster.mk
 -include flow/yamuna_ic.mk
+include flow/handoff.mk
 -include model/model.mk
 
 .PHONY: FORCE all

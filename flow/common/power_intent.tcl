@@ -156,3 +156,33 @@ proc read_switched_domain {upf_file region} {
     partitions $partitions instances $instances]
 }
 
+# Compares every supply pin of the design's logic cells and blocks with the primary nets of the domain that
+# holds the instance. Prints a line for each domain and the first mismatches, and returns their count.
+proc check_supply_pins {domains} {
+  set mismatches 0
+  dict for {name domain} $domains {
+    set checked 0
+    set wrong 0
+    foreach inst [dict get $domain instances] {
+      if {[[$inst getMaster] getType] ni $::power_intent_logic_types} continue
+      incr checked
+      foreach iterm [$inst getITerms] {
+        switch [$iterm getSigType] {
+          POWER { set kind power }
+          GROUND { set kind ground }
+          default { continue }
+        }
+        set net [expr {[$iterm getNet] eq "NULL" ? "nothing" : [[$iterm getNet] getName]}]
+        if {$net ne [dict get $domain $kind]} {
+          if {[incr wrong] <= 5} {
+            puts "MISMATCH [$inst getName]/[[$iterm getMTerm] getName] on $net, $name has [dict get $domain $kind]"
+          }
+        }
+      }
+    }
+    puts [format "%s: %d cells on %s and %s, %d supply pins elsewhere" $name $checked \
+      [dict get $domain power] [dict get $domain ground] $wrong]
+    incr mismatches $wrong
+  }
+  return $mismatches
+}
