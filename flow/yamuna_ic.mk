@@ -5,9 +5,11 @@ TOP_SDC := constraints/yamuna_ic_func.sdc
 TOP_SHIFT_SDC := constraints/yamuna_ic_scan_shift.sdc
 TOP_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# The partitions are read as hardened blocks, by the partition's abstract and its slow and fast timing views.
+# The partitions are read as hardened blocks, by the partition's abstract and its timing views. The flow
+# reads the slow and fast views, and the top's typical view is written from the partition's typical one.
 TOP_CLUSTER_LEF ?= build/cluster/cluster.lef
 TOP_CLUSTER_LIB ?= build/cluster/cluster_slow.lib
+TOP_CLUSTER_TYPICAL_LIB ?= build/cluster/cluster_typical.lib
 TOP_CLUSTER_FAST_LIB ?= build/cluster/cluster_fast.lib
 
 # The top's RTL less the partition's, which stays a library cell.
@@ -28,7 +30,8 @@ endef
 
 TOP_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_COMMON=flow/common BUILD_DIR=$(TOP_BUILD) THREADS=$(THREADS) \
     SDC_FILE=$(TOP_SDC) CLUSTER_LEF=$(TOP_CLUSTER_LEF) CLUSTER_LIB=$(TOP_CLUSTER_LIB) \
-    CLUSTER_FAST_LIB=$(TOP_CLUSTER_FAST_LIB) EXTRACTION_RUN="$(EXTRACTION_RUN)"
+    CLUSTER_TYPICAL_LIB=$(TOP_CLUSTER_TYPICAL_LIB) CLUSTER_FAST_LIB=$(TOP_CLUSTER_FAST_LIB) \
+    EXTRACTION_RUN="$(EXTRACTION_RUN)"
 
 # LIBRARIES
 # Run-time copies of the slow-corner Liberty, unpacked, with the partition's view as cluster.lib.
@@ -245,6 +248,9 @@ TOP_VIEW_INPUTS = $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/yamuna_ic_views.sdc flow
 $(TOP_BUILD)/yamuna_ic_slow.lib $(TOP_BUILD)/yamuna_ic.lef &: $(TOP_VIEW_INPUTS) $(TOP_BUILD)/6_final_slow.spef
 	$(call top_stage,7_views_slow,env $(TOP_ENV) CORNER=slow VIEW_SDC=$(TOP_BUILD)/yamuna_ic_views.sdc $(LAYOUT_RUN) flow/yamuna_ic/views.tcl)
 
+$(TOP_BUILD)/yamuna_ic_typical.lib: $(TOP_VIEW_INPUTS) $(TOP_BUILD)/6_final_typical.spef $(TOP_CLUSTER_TYPICAL_LIB)
+	$(call top_stage,7_views_typical,env $(TOP_ENV) CORNER=typical VIEW_SDC=$(TOP_BUILD)/yamuna_ic_views.sdc $(LAYOUT_RUN) flow/yamuna_ic/views.tcl)
+
 $(TOP_BUILD)/yamuna_ic_fast.lib: $(TOP_VIEW_INPUTS) $(TOP_BUILD)/6_final_fast.spef
 	$(call top_stage,7_views_fast,env $(TOP_ENV) CORNER=fast VIEW_SDC=$(TOP_BUILD)/yamuna_ic_views.sdc $(LAYOUT_RUN) flow/yamuna_ic/views.tcl)
 
@@ -252,7 +258,8 @@ $(TOP_BUILD)/yamuna_ic_%.sdc: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final_slow
     $(TOP_SDC) flow/yamuna_ic/constraints.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_CLUSTER_LIB)
 	$(call top_stage,7_sdc_$*,env $(TOP_ENV) MODE=$* MODE_SDC=constraints/yamuna_ic_$*.sdc $(LAYOUT_RUN) flow/yamuna_ic/constraints.tcl)
 
-TOP_VIEWS := $(TOP_BUILD)/yamuna_ic_slow.lib $(TOP_BUILD)/yamuna_ic_fast.lib $(TOP_BUILD)/yamuna_ic.lef \
+TOP_VIEWS := $(foreach corner,slow typical fast,$(TOP_BUILD)/yamuna_ic_$(corner).lib $(TOP_BUILD)/6_final_$(corner).spef) \
+    $(TOP_BUILD)/yamuna_ic.lef \
     $(foreach mode,func func_hpu_off scan_shift,$(TOP_BUILD)/yamuna_ic_$(mode).sdc)
 
 # DROP ESTIMATE

@@ -1,6 +1,6 @@
 # Reads the technology, the cells and the partition's abstract, with the Liberty of one corner: the run-time
-# copies at the slow corner, the kit's own views at the fast one. A session holds one corner, since several
-# mix their clock latencies into the port delays and the divided clock.
+# copies at the slow corner, the kit's own views at the typical and fast ones. A session holds one corner,
+# since several mix their clock latencies into the port delays and the divided clock.
 proc read_views {lib_dir corner} {
   global platform
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -15,11 +15,16 @@ proc read_views {lib_dir corner} {
       if {$corner eq "slow"} {
         read_liberty $slow
       } else {
-        read_liberty [glob $platform/lib/NLDM/[string map {_SS_ _FF_} [file tail $slow]]*]
+        set process [dict get {typical _TT_ fast _FF_} $corner]
+        read_liberty [glob $platform/lib/NLDM/[string map [list _SS_ $process] [file tail $slow]]*]
       }
     }
   }
-  read_liberty [expr {$corner eq "slow" ? $::env(CLUSTER_LIB) : $::env(CLUSTER_FAST_LIB)}]
+  switch $corner {
+    slow { read_liberty $::env(CLUSTER_LIB) }
+    typical { read_liberty $::env(CLUSTER_TYPICAL_LIB) }
+    fast { read_liberty $::env(CLUSTER_FAST_LIB) }
+  }
 }
 
 # Extracts the routed wires and times with them. The extraction runs in the open tool from a DEF, as sign-off's
