@@ -168,8 +168,13 @@ $(CLUSTER_BUILD)/cluster_slow.lib $(CLUSTER_BUILD)/cluster.lef $(CLUSTER_BUILD)/
 $(CLUSTER_BUILD)/cluster_%.lib $(CLUSTER_BUILD)/6_final_%.spef &: $(CLUSTER_VIEW_INPUTS)
 	$(call run_stage,7_views_$*,env $(CLUSTER_ENV) CORNER=$* VIEW_SDC=$(CLUSTER_BUILD)/cluster_views.sdc $(LAYOUT_RUN) flow/cluster/views.tcl)
 
+# Each mode's constraints are written with their port references resolved on the final layout.
+$(CLUSTER_BUILD)/cluster_%.sdc: $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final_slow.spef constraints/cluster_%.sdc \
+    flow/cluster/constraints.tcl flow/common/kit.tcl flow/common/corners.tcl
+	$(call run_stage,7_sdc_$*,env $(CLUSTER_ENV) MODE=$* MODE_SDC=constraints/cluster_$*.sdc $(LAYOUT_RUN) flow/cluster/constraints.tcl)
+
 CLUSTER_VIEWS := $(foreach corner,slow typical fast,$(CLUSTER_BUILD)/cluster_$(corner).lib $(CLUSTER_BUILD)/6_final_$(corner).spef) \
-    $(CLUSTER_BUILD)/cluster.lef
+    $(CLUSTER_BUILD)/cluster.lef $(foreach mode,func scan_shift,$(CLUSTER_BUILD)/cluster_$(mode).sdc)
 
 # PICTURES
 $(CLUSTER_BUILD)/6_final.png: $(CLUSTER_BUILD)/6_final.def flow/cluster/picture.tcl
