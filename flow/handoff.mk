@@ -43,3 +43,45 @@ power-intent-fault: $(TOP_BUILD)/6_final.def
 	else \
 	    echo "FAULT FAIL the power intent check failed, but not on u_fetch_out_buffer_3"; exit 1; \
 	fi
+
+# HAND-OFF
+# One folder a level with every view that integration takes, and a manifest of them. Each entry is
+# NAME:SOURCE:VIEW:CORNER_OR_MODE:STAGE, where STAGE names the log of the run that wrote the source.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow typical fast
+
+HANDOFF_cluster := cluster.gds:$(CLUSTER_BUILD)/6_final.gds:GDS:-:6_gds_dates \
+    cluster.lef:$(CLUSTER_BUILD)/cluster.lef:LEF:-:7_views_slow \
+    $(foreach corner,$(HANDOFF_CORNERS),cluster_$(corner).lib:$(CLUSTER_BUILD)/cluster_$(corner).lib:Liberty:$(corner):7_views_$(corner)) \
+    cluster.v:$(CLUSTER_BUILD)/6_final.v:netlist:-:6_route \
+    $(foreach corner,$(HANDOFF_CORNERS),cluster_$(corner).spef:$(CLUSTER_BUILD)/6_final_$(corner).spef:SPEF:$(corner):7_views_$(corner)) \
+    $(foreach mode,func scan_shift,cluster_$(mode).sdc:$(CLUSTER_BUILD)/cluster_$(mode).sdc:SDC:$(mode):7_sdc_$(mode)) \
+    cluster.upf:upf/cluster.upf:UPF:-:source
+
+HANDOFF_yamuna_ic := yamuna_ic.gds:$(TOP_BUILD)/6_final.gds:GDS:-:6_gds_dates \
+    yamuna_ic.lef:$(TOP_BUILD)/yamuna_ic.lef:LEF:-:7_views_slow \
+    $(foreach corner,$(HANDOFF_CORNERS),yamuna_ic_$(corner).lib:$(TOP_BUILD)/yamuna_ic_$(corner).lib:Liberty:$(corner):7_views_$(corner)) \
+    yamuna_ic.v:$(TOP_BUILD)/6_final.v:netlist:-:6_eco_fast \
+    $(foreach corner,$(HANDOFF_CORNERS),yamuna_ic_$(corner).spef:$(TOP_BUILD)/6_final_$(corner).spef:SPEF:$(corner):7_extract_$(corner)) \
+    $(foreach mode,func func_hpu_off scan_shift,yamuna_ic_$(mode).sdc:$(TOP_BUILD)/yamuna_ic_$(mode).sdc:SDC:$(mode):7_sdc_$(mode)) \
+    yamuna_ic.upf:$(TOP_UPF):UPF:-:source
+
+handoff_name = $(word 1,$(subst :, ,$(1)))
+handoff_source = $(word 2,$(subst :, ,$(1)))
+
+define handoff_level
+$(foreach entry,$(HANDOFF_$(1)),
+$(HANDOFF)/$(1)/$(call handoff_name,$(entry)): $(call handoff_source,$(entry))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+)
+
+$(HANDOFF)/$(1)/MANIFEST.tsv: $(foreach entry,$(HANDOFF_$(1)),$(HANDOFF)/$(1)/$(call handoff_name,$(entry))) \
+    $(LEVEL_BUILD_$(1))/reports/power_intent.txt scripts/handoff_manifest.py FORCE
+	@python3 scripts/handoff_manifest.py --level $(1) --folder $(HANDOFF)/$(1) --logs $(LEVEL_BUILD_$(1))/logs $(HANDOFF_$(1))
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+.PHONY: handoff
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.tsv)
