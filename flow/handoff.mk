@@ -45,7 +45,8 @@ power-intent-fault: $(TOP_BUILD)/6_final.def
 	fi
 
 # HAND-OFF
-# One folder a level with every view that integration takes, and a manifest of them. Each entry is
+# One folder a level with every view that integration takes, and a manifest of them. A level is assembled
+# only once its UPF check and its timing view check pass. Each entry is
 # NAME:SOURCE:VIEW:CORNER_OR_MODE:STAGE, where STAGE names the log of the run that wrote the source.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typical fast
@@ -77,7 +78,7 @@ $(HANDOFF)/$(1)/$(call handoff_name,$(entry)): $(call handoff_source,$(entry))
 )
 
 $(HANDOFF)/$(1)/MANIFEST.tsv: $(foreach entry,$(HANDOFF_$(1)),$(HANDOFF)/$(1)/$(call handoff_name,$(entry))) \
-    $(LEVEL_BUILD_$(1))/reports/power_intent.txt scripts/handoff_manifest.py FORCE
+    $(LEVEL_BUILD_$(1))/reports/power_intent.txt $(LEVEL_BUILD_$(1))/reports/abstract_check.txt scripts/handoff_manifest.py FORCE
 	@python3 scripts/handoff_manifest.py --level $(1) --folder $(HANDOFF)/$(1) --logs $(LEVEL_BUILD_$(1))/logs $(HANDOFF_$(1))
 endef
 
@@ -85,3 +86,95 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 .PHONY: handoff
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.tsv)
+
+# TIMING VIEWS AGAINST THE ROUTED NETLISTS
+# Each level's Liberty is timed in a wrapper that drives its pins straight, and its routed netlist with
+# extracted wires, with the same port budgets counted from the clock edge at the clock port. The worst
+# setup and hold slack of every port group at the slow and fast corners must agree within the margin.
+ABSTRACT_MARGIN := 2.0
+ABSTRACT_THREADS := 3
+ABSTRACT_CORNERS := slow fast
+
+ABSTRACT_ENV_cluster = FLOW_HOME=$(FLOW_HOME) FLOW_COMMON=flow/common BUILD_DIR=$(CLUSTER_BUILD)
+ABSTRACT_ENV_yamuna_ic = $(TOP_ENV)
+ABSTRACT_INPUTS_cluster = $(CLUSTER_BUILD)/lib/copied flow/common/corners.tcl
+ABSTRACT_INPUTS_yamuna_ic = $(TOP_BUILD)/lib/copied $(TOP_CLUSTER_LIB) $(TOP_CLUSTER_FAST_LIB) flow/yamuna_ic/corners.tcl
+
+# The partition's views read its own constraints. The top's view has no generated clocks, so its wrapper
+# reads a context of its own, which gives the AXI4-Lite budgets against clk.
+ABSTRACT_NETLIST_SDC_cluster := $(CLUSTER_BUILD)/cluster_views.sdc
+ABSTRACT_VIEW_SDC_cluster := $(CLUSTER_BUILD)/cluster_views.sdc
+ABSTRACT_NETLIST_SDC_yamuna_ic := $(TOP_BUILD)/yamuna_ic_views.sdc
+ABSTRACT_VIEW_SDC_yamuna_ic := constraints/yamuna_ic_abstract.sdc
+
+# Times one view of a level at one corner: $(1) level, $(2) corner, $(3) netlist or abstract, $(4) report,
+# $(5) Liberty of the abstract
+define abstract_timing
+	@mkdir -p $(dir $(4))
+	@rm -f $(4)
+	@env $(ABSTRACT_ENV_$(1)) THREADS=$(ABSTRACT_THREADS) LEVEL=$(1) CORNER=$(2) VIEW=$(3) REPORT=$(4) \
+	    NETLIST=$(LEVEL_BUILD_$(1))/6_final.v SPEF=$(LEVEL_BUILD_$(1))/6_final_$(2).spef \
+	    LIBERTY=$(5) ABSTRACT_LEF=$(LEVEL_BUILD_$(1))/$(1).lef WRAPPER=$(LEVEL_BUILD_$(1))/abstract/$(1)_wrapper.v \
+	    CONTEXT_SDC=$(if $(filter netlist,$(3)),$(ABSTRACT_NETLIST_SDC_$(1)),$(ABSTRACT_VIEW_SDC_$(1))) \
+	    FORWARDED_LATENCY="$$(grep '^# forwarded clock latency' $(LEVEL_BUILD_$(1))/abstract/netlist_$(2).tsv 2>/dev/null | cut -f2,3 | tr '\t' ' ')" \
+	    $(LAYOUT_RUN) scripts/abstract_timing.tcl > $(4:.tsv=.log) 2>&1 || { tail -5 $(4:.tsv=.log); rm -f $(4); exit 1; }
+	@echo "$(1) $(2) $(3): $(4)"
+endef
+
+define abstract_level
+$(LEVEL_BUILD_$(1))/abstract/$(1)_wrapper.v: $(LEVEL_BUILD_$(1))/6_final.v scripts/abstract_wrapper.py
+	@mkdir -p $$(@D)
+	@python3 scripts/abstract_wrapper.py $$< $(1) $$@
+
+$(LEVEL_BUILD_$(1))/abstract/netlist_%.tsv: $(LEVEL_BUILD_$(1))/6_final.v $(LEVEL_BUILD_$(1))/6_final_%.spef \
+    $(ABSTRACT_NETLIST_SDC_$(1)) $(ABSTRACT_INPUTS_$(1)) scripts/abstract_timing.tcl
+	$$(call abstract_timing,$(1),$$*,netlist,$$@)
+
+$(LEVEL_BUILD_$(1))/abstract/abstract_%.tsv: $(LEVEL_BUILD_$(1))/$(1)_%.lib $(LEVEL_BUILD_$(1))/$(1).lef \
+    $(LEVEL_BUILD_$(1))/abstract/$(1)_wrapper.v $(LEVEL_BUILD_$(1))/abstract/netlist_%.tsv \
+    $(ABSTRACT_VIEW_SDC_$(1)) $(ABSTRACT_INPUTS_$(1)) scripts/abstract_timing.tcl
+	$$(call abstract_timing,$(1),$$*,abstract,$$@,$$<)
+
+$(LEVEL_BUILD_$(1))/reports/abstract_check.txt: scripts/compare_abstract.py \
+    $(foreach corner,$(ABSTRACT_CORNERS),$(LEVEL_BUILD_$(1))/abstract/netlist_$(corner).tsv $(LEVEL_BUILD_$(1))/abstract/abstract_$(corner).tsv)
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	python3 scripts/compare_abstract.py --level $(1) --margin $(ABSTRACT_MARGIN) --report $$@.new \
+	    $(foreach group,$(ABSTRACT_UNCHECKED_$(1)),--unchecked '$(subst _, ,$(group))=$(ABSTRACT_REASON_$(group))') \
+	    $(foreach corner,$(ABSTRACT_CORNERS),$(corner):$(LEVEL_BUILD_$(1))/abstract/netlist_$(corner).tsv:$(LEVEL_BUILD_$(1))/abstract/abstract_$(corner).tsv)
+	@mv $$@.new $$@
+endef
+
+# The top's asynchronous inputs are bounded to their first synchronizer stage without the clock latency,
+# which the view's arcs hold, so the wrapper declares them asynchronous and their bound is met inside the
+# block alone.
+ABSTRACT_UNCHECKED_yamuna_ic := input_rst input_hpu
+ABSTRACT_REASON_input_rst := asynchronous, bounded inside the block
+ABSTRACT_REASON_input_hpu := asynchronous, bounded inside the block
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call abstract_level,$(level))))
+
+# A failing level keeps no report, so that it runs again next time.
+.PHONY: abstract-check abstract-check-fault
+abstract-check:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k \
+	    $(foreach level,$(HANDOFF_LEVELS),$(LEVEL_BUILD_$(level))/reports/abstract_check.txt)
+
+# A copy of the partition's slow view with the clock-to-output arc of status_idle 10% slower must fail, on that
+# group alone.
+ABSTRACT_FAULT_DIR := $(CLUSTER_BUILD)/abstract/fault
+
+abstract-check-fault: $(CLUSTER_BUILD)/abstract/netlist_slow.tsv $(CLUSTER_BUILD)/abstract/cluster_wrapper.v
+	@mkdir -p $(ABSTRACT_FAULT_DIR)
+	python3 scripts/scale_liberty_arc.py $(CLUSTER_BUILD)/cluster_slow.lib status_idle 1.10 $(ABSTRACT_FAULT_DIR)/cluster_slow.lib
+	$(call abstract_timing,cluster,slow,abstract,$(ABSTRACT_FAULT_DIR)/abstract_slow.tsv,$(ABSTRACT_FAULT_DIR)/cluster_slow.lib)
+	@if python3 scripts/compare_abstract.py --level cluster --margin $(ABSTRACT_MARGIN) --report $(ABSTRACT_FAULT_DIR)/check.txt \
+	    slow:$(CLUSTER_BUILD)/abstract/netlist_slow.tsv:$(ABSTRACT_FAULT_DIR)/abstract_slow.tsv > /dev/null; then \
+	    echo "FAULT FAIL the abstract check passed a view with a slower arc"; exit 1; \
+	fi
+	@grep 'OVER\|ABSTRACT' $(ABSTRACT_FAULT_DIR)/check.txt
+	@if [ "$$(grep -c OVER $(ABSTRACT_FAULT_DIR)/check.txt)" = "$$(grep -c 'output status .*OVER' $(ABSTRACT_FAULT_DIR)/check.txt)" ]; then \
+	    echo "FAULT PASS the abstract check failed on status_idle alone"; \
+	else \
+	    echo "FAULT FAIL the abstract check failed on other groups too"; exit 1; \
+	fi
