@@ -351,6 +351,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - passed in 40 min 39 s; GDS and DEF as the main build's
+   * - abstract-check
+     - a753b74
+     - timing views against the routed netlists, both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every port group within 2.0 ps: 1.2 ps at most in the partition, 1.3 ps at the top
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
