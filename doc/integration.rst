@@ -9,46 +9,116 @@ the floorplan and budgets in the design plan.
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout, into the build folder of each level. The Liberty views
-are timing models of the functional mode, written one corner to a session from the routed layout with
-its extracted wires. Figures inside the partition that involve the SRAMs rest on their typical-only model
-and are estimates.
+``make handoff`` builds every view from a clean checkout and copies each level's views into a folder of
+its own, ``build/handoff/cluster`` and ``build/handoff/yamuna_ic``. A level is copied only once its final
+layout has passed the UPF check and its timing views the check against the routed netlist (see Using the
+timing views below). Each folder holds a generated ``MANIFEST.tsv``, which lists every file with its
+corner or mode, its SHA-256, the stage run that wrote it and the commit whose sources built it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 18 41 41
 
    * - view
-     - top (``build/yamuna_ic``)
-     - partition (``build/cluster``)
+     - top (``yamuna_ic``)
+     - partition (``cluster``)
    * - GDS
-     - ``6_final.gds``, with the partition's GDS merged in
-     - ``6_final.gds``
+     - ``yamuna_ic.gds``, with the partition's GDS merged in
+     - ``cluster.gds``
    * - LEF
      - ``yamuna_ic.lef``
      - ``cluster.lef``
    * - Liberty
-     - ``yamuna_ic_slow.lib``, ``yamuna_ic_fast.lib``
+     - ``yamuna_ic_slow.lib``, ``yamuna_ic_typical.lib``, ``yamuna_ic_fast.lib``
      - ``cluster_slow.lib``, ``cluster_typical.lib``, ``cluster_fast.lib``
    * - netlist
-     - ``6_final.v``, scan stitched
-     - ``6_final.v``, scan stitched
+     - ``yamuna_ic.v``, scan stitched, with the partitions as instances of ``cluster``
+     - ``cluster.v``, scan stitched
    * - SPEF
-     - ``6_final_slow.spef``, ``6_final_fast.spef``
-     - ``6_final_slow.spef``, ``6_final_typical.spef``, ``6_final_fast.spef``
+     - ``yamuna_ic_slow.spef``, ``yamuna_ic_typical.spef``, ``yamuna_ic_fast.spef``
+     - ``cluster_slow.spef``, ``cluster_typical.spef``, ``cluster_fast.spef``
    * - SDC
      - ``yamuna_ic_func.sdc``, ``yamuna_ic_func_hpu_off.sdc``, ``yamuna_ic_scan_shift.sdc``
-     - the constraints under ``constraints/``
+     - ``cluster_func.sdc``, ``cluster_scan_shift.sdc``
    * - UPF
-     - ``upf/yamuna_ic.upf``, with the clamps as ordinary gates rather than UPF isolation
-     -
+     - ``yamuna_ic.upf``, domains PD_TOP on VDD and PD_HPU on VDD_HPU
+     - ``cluster.upf``, one domain PD_CLUSTER on VDD
 
-The top's SDC files are written from the final layout. Each port delay counts from one named register
-of the top, the one whose clock arrival at the slow corner is nearest the mean over the top's own
-registers. The partitions' registers are clocked later, by 26 ps on average at the slow corner and 29 ps
-at the fast one. The fetch ports' budgets hold against the top's registers and not against the mean
-over every register of the block, against which flat timing of the final layout reads -21.3 ps of setup
-at the fetch inputs of ``u_cluster_0`` and -25.1 ps of hold at ``scan_out``.
+The corners are SS at 0.63 V and 100 C (slow), TT (typical) and FF (fast). The Liberty views are timing
+models of the functional mode, each written in a session that holds its corner alone, from the routed
+layout with its extracted wires and from the functional constraints without the driving cell. The kit
+has one set of extraction rules, so the three SPEF files of a level hold the same parasitics.
+
+Each SDC file is the mode's constraints as sign-off reads them, written from the final layout. Every port
+budget in it counts from one named register, the one whose clock arrival at the slow corner is nearest
+the mean over the level's own registers, so the file needs nothing outside it.
+
+The top's UPF puts the six partitions and the fetch-port buffers (``u_fetch_in_buffer_*``,
+``u_fetch_out_buffer_*``) in PD_HPU. ASAP7 has no isolation cell, so the UPF states no isolation and the
+clamps are ordinary AND gates of the design (``u_clamp_0`` to ``u_clamp_5``, in PD_TOP). The top's power
+grid stage reads this UPF and takes the switched domain's instances and supply from it, and both the clamp
+check and the UPF check of the final layout read the same file. The partition's UPF has a single domain,
+whose supply the parent switches as a whole.
+
+SRAM models
+-----------
+
+The kit's ``fakeram_256x128`` and ``fakeram_32x46`` have a single typical Liberty view. The flow reads it at
+every corner with a 10% derate (5% on the cells), so every timing figure that involves an SRAM, at the
+partition and through the partition's views at the top, is an estimate. The SRAMs' power is not taken from
+that view either. Sign-off counts the specification's figures, 2.0 mW for each data SRAM and 0.4 mW for
+each tag SRAM, which are estimates as well.
+
+Using the timing views
+----------------------
+
+The views were checked against the routed netlists in one context (run abstract-check). Each view stands
+in a wrapper that drives its pins straight, ``clk`` is ideal at the view's pin, and the port budgets of the
+level's functional constraints count from that ``clk`` edge, since a view has no register to count from.
+In that context the worst setup and hold slack of every port group at the slow and fast corners agrees
+with the routed netlist within 2.0 ps, which is below the top's least sign-off setup slack (+2.4 ps).
+Integration should time the views in the same way.
+
+- The top's view has ``clk`` as its only clock pin, and relates the AXI4-Lite pins to it. The master's
+  clock ``axi_clk_out`` rises on every second ``clk`` edge, so an AXI4-Lite transfer has two ``clk``
+  cycles, and its budgets count from ``axi_clk_out``, whose latency the view does not give:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 30 35 35
+
+     * - ``axi_clk_out`` after ``clk``
+       - slow
+       - fast
+     * - late
+       - 723.4 ps
+       - 365.9 ps
+     * - early
+       - 632.8 ps
+       - 321.3 ps
+     * - credit for the clock path shared with the AXI4-Lite registers
+       - 76.0 ps
+       - 37.7 ps
+
+  ``constraints/yamuna_ic_abstract.sdc`` writes this context out. The view cannot credit the clock path
+  that ``axi_clk_out`` shares with the registers behind the AXI4-Lite ports, so against the view those
+  ports are pessimistic by the credit in the table. The AXI4-Lite outputs then read -9.8 ps of hold at the
+  fast corner, where the routed netlist with the credit reads +27.9 ps.
+- ``rst_n``, ``rst_axi_n`` and ``hpu_power_ok`` are asynchronous. Their bound to the first synchronizer
+  stage is met inside the block, and the view's arcs on them must not be used.
+- ``scan_in`` carries no data in functional mode.
+
+Port budgets and their clock reference
+--------------------------------------
+
+Sign-off counts each port budget of the top from one of the top's own registers, the one nearest their
+mean clock arrival, and the top's SDC files name it. The budgets hold against that reference. The
+partitions' registers are clocked later, by 26 ps on average at the slow corner and 29 ps at the fast one.
+If the chip's clock tree were balanced to the mean over every register of the block instead, flat timing of
+the final layout would read -21.3 ps of setup at the fetch inputs of ``u_cluster_0`` and -25.1 ps of hold at
+``scan_out``. Against the top's own registers flat timing reads +4.2 ps of setup and +11.1 ps of hold. The
+run record Flat timing gives both sets of figures. The partition's SDC files count its budgets from one of
+its own registers in the same way.
 
 Outline and bumps
 -----------------
@@ -74,12 +144,61 @@ VDD and VSS, and every signal pin is on M5.
 Supplies and the regulator
 --------------------------
 
-* VDD is always on and supplies the top.
-* VDD_HPU supplies the six partitions and the top's fetch-port buffers. The package regulator switches
-  it, together with the core array, on the handshake of ``hpu_power_req`` and ``hpu_power_ok`` that the
-  interface specification, section Regulator handshake, gives. The regulator must not report a stale
-  grant, and when it removes VDD_HPU on its own it must lower ``hpu_power_ok`` first.
-* While VDD_HPU is off, the block's fetch outputs are unpowered, so the core array must be off with it.
+VDD is always on and supplies the top. VDD_HPU supplies the six partitions and the top's fetch-port
+buffers. The package regulator switches it, together with the core array, on the handshake of
+``hpu_power_req`` and ``hpu_power_ok`` that the interface specification gives in its section Power
+sequencing. While VDD_HPU is off the block's fetch outputs are unpowered, so the core array must be off
+with it.
+
+Power-up starts when the driver writes HPU_ENABLE = 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - step
+     - block
+     - regulator
+   * - 1
+     - raises ``hpu_power_req`` once it has seen ``hpu_power_ok`` low since the last power-down or ``rst_n``
+     -
+   * - 2
+     -
+     - brings VDD_HPU into range, then raises ``hpu_power_ok``
+   * - 3
+     - runs the partition clocks with the partition resets held for 16 ``clk`` cycles, opens the clamps and
+       releases the resets once no refill from the last power-down is outstanding and no invalidation is
+       in progress (with neither, HPU_ON reads 1 within 64 ``clk`` cycles of ``hpu_power_ok``)
+     -
+
+Power-down starts when the driver writes HPU_ENABLE = 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - step
+     - block
+     - regulator
+   * - 1
+     - closes the clamps, asserts the partition resets, stops the partition clocks and lowers
+       ``hpu_power_req``, within 16 ``clk`` cycles
+     -
+   * - 2
+     -
+     - lowers ``hpu_power_ok`` and then removes VDD_HPU
+
+The regulator must meet these rules:
+
+* It raises ``hpu_power_ok`` only while ``hpu_power_req`` is high and VDD_HPU is good, and never reports
+  a stale grant.
+* It removes VDD_HPU only after ``hpu_power_req`` has fallen, since the clamps are closed by then.
+* When it removes VDD_HPU on its own, it lowers ``hpu_power_ok`` at least 8 ``clk`` cycles before VDD_HPU
+  leaves its range. The block then powers down as in the second table and powers up again once it has seen
+  ``hpu_power_ok`` low, if HPU_ENABLE is still 1.
+* Each level of ``hpu_power_ok`` lasts at least 3 ``clk`` cycles. The input is synchronized in the block,
+  so it may change at any time.
+* While ``test_mode`` is 1 the block holds ``hpu_power_req`` high, and VDD_HPU must stay on.
 
 Clocks and resets from the chip
 -------------------------------
@@ -91,7 +210,6 @@ Clocks and resets from the chip
   be asserted at any time and together.
 * The DMA fabric must be reset together with ``rst_n`` and must never return a response to a request
   issued before that reset.
-* ``hpu_power_ok`` may change at any time, since it is synchronized in the block.
 
 Scan
 ----
@@ -99,8 +217,7 @@ Scan
 The block has 16 scan chains. Chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of every partition
 from ``u_cluster_0`` (west) to ``u_cluster_5`` (east), then through the top's own segment ``k`` to
 ``scan_out[k]``. Shift runs with ``test_mode`` = 1, ``scan_en`` = 1 and ``clk`` at 10 ns. In
-``test_mode`` the block keeps ``hpu_power_req`` high, so the regulator must hold VDD_HPU on while it is
-set. Each chain holds 4,698 to 4,705 flops.
+``test_mode`` the block keeps ``hpu_power_req`` high. Each chain holds 4,698 to 4,705 flops.
 
 Power-off simulation
 --------------------
