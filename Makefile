@@ -148,6 +148,7 @@ ci-cluster: cluster cluster-final-equivalence
 ci-yamuna_ic: yamuna_ic
 	$(MAKE) yamuna_ic-final-equivalence
 	$(MAKE) check-clamps CHECK_TOP_NETLIST=$(TOP_BUILD)/6_final.v
+	$(MAKE) power-intent-check abstract-check
 	$(MAKE) check-vt CHECK_VT_DESIGNS="$(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def"
 	python3 scripts/check_flow_results.py --level yamuna_ic \
 	    --timing $(TOP_BUILD)/reports/4_repair_timing.txt $(TOP_BUILD)/reports/6_eco_slow_timing.txt \
