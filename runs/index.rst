@@ -360,6 +360,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - n/a
      - n/a
      - every port group within 2.0 ps: 1.2 ps at most in the partition, 1.3 ps at the top
+   * - handoff-1 (abstract-check)
+     - 38b850b
+     - ``make handoff`` on a clean clone, RTL to both hand-off folders
+     - as top-route-9
+     - 0
+     - as top-route-9
+     - 0
+     - 0 router
+     - passed in 10 min 47 s; every view equal byte for byte to the worktree's but the top's SPEF, whose date line differs
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
