@@ -4,7 +4,9 @@ Timing views against the routed netlists
 The hand-off Liberty of each level was timed against the routed netlist it was written from, with the
 netlist's extracted wires, at the slow and fast corners. The run (abstract-check) was made with
 ``make abstract-check`` at commit a753b74, on the layouts of top-route-9 and cluster-full-6, and took 12 s
-for both levels.
+for both levels. ``make handoff`` on a clean clone of 38b850b (handoff-1) rebuilt both levels from RTL in
+10 min 47 s and gave the same figures, and views equal byte for byte but for the date line of the top's
+SPEF files.
 
 Context
 -------
