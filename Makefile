@@ -110,6 +110,78 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 flat-timing:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(FLAT_STAMPS)
 
+# CLOCK INSERTION
+# Insertion and skew at every clock sink of both levels, one corner a session on that corner's extracted
+# wires: the partition and the top on their routed DEF, the top with the partition's views, and the top
+# flat, with the partition's routed netlist in each instance. The top's layout sessions also read its worst
+# paths.
+CLOCK_BUILD := build/clock_report
+CLOCK_CORNERS := slow fast
+CLOCK_THREADS ?= $(THREADS)
+CLOCK_PATH_FROM ?= u_refill_engine.g_fifo*.u_beat_fifo.read_pointer*
+CLOCK_PLACES ?= u_refill_engine.g_fifo?0?.* u_refill_engine.g_fifo?1?.* u_refill_engine.g_spine?0?.u_sender.* \
+    u_refill_engine.g_spine?1?.u_sender.* u_refill_engine.region* u_refill_engine.drop* u_refill_engine.bad* \
+    u_refill_engine.state* u_refill_engine.line* u_refill_engine.beat* u_region_table.* u_inval_sequencer.* \
+    u_power_sequencer.* u_west_stage_2.* u_east_stage_3.* dma_rsp_data* u_cluster_2/refill_* u_cluster_3/refill_* clk
+CLOCK_INPUTS = scripts/clock_report.tcl flow/yamuna_ic/corners.tcl flow/common/corners.tcl flow/common/kit.tcl
+CLOCK_SPEF_cluster = $(CLUSTER_BUILD)/6_final_$(1).spef
+CLOCK_SPEF_yamuna_ic = $(TOP_BUILD)/6_final_$(1).spef
+
+# Runs one session: $(1) level, $(2) view, $(3) corner, $(4) variant (empty for the flow's SPEF), $(5) build folder,
+# $(6) constraints
+define clock_case
+$(CLOCK_BUILD)/$(1)_$(2)_$(3)$(4).txt: $(CLOCK_INPUTS) $(6) $(5)/6_final.def $(5)/lib/copied \
+    $(call CLOCK_SPEF_$(1)$(4),$(3)) $(if $(filter yamuna_ic,$(1)),$(TOP_CLUSTER_LEF) $(TOP_CLUSTER_LIB) \
+    $(TOP_CLUSTER_FAST_LIB) $(TOP_BUILD)/6_final.v $(CLUSTER_BUILD)/6_final.v $(call CLOCK_SPEF_cluster$(4),$(3)))
+	@mkdir -p $$(@D)
+	@echo "clock report $(1) $(2) $(3)$(4)"
+	@env FLOW_HOME=$(FLOW_HOME) FLOW_COMMON=flow/common THREADS=$(CLOCK_THREADS) LEVEL=$(1) VIEW=$(2) CORNER=$(3) \
+	    BUILD_DIR=$(5) SDC_FILE=$(6) SPEF=$(call CLOCK_SPEF_$(1)$(4),$(3)) \
+	    CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_SPEF=$(call CLOCK_SPEF_cluster$(4),$(3)) CLUSTER_LEF=$(TOP_CLUSTER_LEF) \
+	    CLUSTER_LIB=$(TOP_CLUSTER_LIB) CLUSTER_FAST_LIB=$(TOP_CLUSTER_FAST_LIB) \
+	    $(if $(filter yamuna_ic,$(1)),PATH_FROM='$(CLOCK_PATH_FROM)' PLACES='$(CLOCK_PLACES)') REPORT=$$@.new PATHS_REPORT=$(CLOCK_BUILD)/$(1)_$(2)_$(3)$(4)_paths.txt \
+	    $(LAYOUT_RUN) scripts/clock_report.tcl > $(CLOCK_BUILD)/$(1)_$(2)_$(3)$(4).log 2>&1 || \
+	    { tail -5 $(CLOCK_BUILD)/$(1)_$(2)_$(3)$(4).log; exit 1; }
+	@mv $$@.new $$@
+endef
+
+CLOCK_CASES := cluster_layout yamuna_ic_layout yamuna_ic_flat
+CLOCK_SUFFIX_extracted :=
+$(foreach variant,extracted,$(foreach corner,$(CLOCK_CORNERS), \
+    $(eval $(call clock_case,cluster,layout,$(corner),$(CLOCK_SUFFIX_$(variant)),$(CLUSTER_BUILD),$(CLUSTER_SDC))) \
+    $(eval $(call clock_case,yamuna_ic,layout,$(corner),$(CLOCK_SUFFIX_$(variant)),$(TOP_BUILD),$(TOP_SDC))) \
+    $(eval $(call clock_case,yamuna_ic,flat,$(corner),$(CLOCK_SUFFIX_$(variant)),$(TOP_BUILD),$(TOP_SDC)))))
+
+CLOCK_TABLES = $(foreach case,$(CLOCK_CASES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_BUILD)/$(case)_$(corner)$(1).txt))
+
+.PHONY: clock-report clock-report-fault
+clock-report: $(call CLOCK_TABLES,)
+	@cat $^ | tee $(CLOCK_BUILD)/clock_report.txt
+
+# The report must refuse the partition's parasitics for the top, and constraints whose clock reaches no sink.
+CLOCK_FAULT_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_COMMON=flow/common THREADS=$(CLOCK_THREADS) VIEW=layout CORNER=slow \
+    CLUSTER_LEF=$(TOP_CLUSTER_LEF) CLUSTER_LIB=$(TOP_CLUSTER_LIB) CLUSTER_FAST_LIB=$(TOP_CLUSTER_FAST_LIB) \
+    REPORT=$(CLOCK_BUILD)/fault.txt PATHS_REPORT=$(CLOCK_BUILD)/fault_paths.txt
+
+# Runs one faulty case, which must fail with the given message: $(1) name, $(2) settings, $(3) message
+define clock_fault
+	@mkdir -p $(CLOCK_BUILD)
+	@if env $(CLOCK_FAULT_ENV) $(2) $(LAYOUT_RUN) scripts/clock_report.tcl > $(CLOCK_BUILD)/fault_$(1).log 2>&1; then \
+	    echo "FAULT FAIL the clock report passed on $(1)"; exit 1; \
+	fi
+	@if grep -q '$(3)' $(CLOCK_BUILD)/fault_$(1).log; then \
+	    echo "FAULT PASS the clock report failed on $(1): $$(grep -o '$(3).*' $(CLOCK_BUILD)/fault_$(1).log | head -1)"; \
+	else \
+	    tail -n 3 $(CLOCK_BUILD)/fault_$(1).log; echo "FAULT FAIL the clock report failed on $(1) for another reason"; exit 1; \
+	fi
+endef
+
+clock-report-fault: $(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def
+	$(call clock_fault,partition_parasitics_at_top,LEVEL=yamuna_ic BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) \
+	    SPEF=$(CLUSTER_BUILD)/6_final_slow.spef,drivers with loads have no parasitics)
+	$(call clock_fault,clock_without_sinks,LEVEL=cluster BUILD_DIR=$(CLUSTER_BUILD) \
+	    SDC_FILE=tests/cases/clock_report_no_sinks.sdc SPEF=$(CLUSTER_BUILD)/6_final_slow.spef,no clock sinks)
+
 # SIGN-OFF
 # Rebuilds both levels to GDS, runs the sign-off command on each, one at a time, and the project's own
 # checks. Run it as make -k signoff, so that every failure shows. Only SIGNOFF PASS at both levels passes
