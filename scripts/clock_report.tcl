@@ -855,6 +855,9 @@ foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 
   lappend worst_ends [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
     [get_full_name [get_property $end endpoint]]]
 }
+if {![llength $worst_ends]} {
+  error "the timer gave no setup end"
+}
 set worst_ends [lrange [lsort -real -index 0 $worst_ends] 0 9]
 
 set paths {}
