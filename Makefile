@@ -118,7 +118,10 @@ flat-timing:
 CLOCK_BUILD := build/clock_report
 CLOCK_CORNERS := slow fast
 CLOCK_THREADS ?= $(THREADS)
-CLOCK_PATH_FROM ?= u_refill_engine.g_fifo*.u_beat_fifo.read_pointer*
+# The worst paths of the top's sign-off, by their start and end registers
+CLOCK_PATH_FROM ?= u_refill_engine.g_fifo?1?.u_beat_fifo.read_pointer?0?*
+CLOCK_PATH_TO ?= u_refill_engine.g_spine?1?.u_sender.out_region?0?* u_power_sequencer.clock_run* \
+    u_refill_engine.dma_rsp_ready* u_refill_engine.state* u_refill_engine.drop*
 CLOCK_PLACES ?= u_refill_engine.g_fifo?0?.* u_refill_engine.g_fifo?1?.* u_refill_engine.g_spine?0?.u_sender.* \
     u_refill_engine.g_spine?1?.u_sender.* u_refill_engine.region* u_refill_engine.drop* u_refill_engine.bad* \
     u_refill_engine.state* u_refill_engine.line* u_refill_engine.beat* u_region_table.* u_inval_sequencer.* \
@@ -141,7 +144,7 @@ $(CLOCK_BUILD)/$(1)_$(2)_$(3)$(4).txt: $(CLOCK_INPUTS) $(6) $(5)/6_final.def $(5
 	    BUILD_DIR=$(5) SDC_FILE=$(6) SPEF=$(call CLOCK_SPEF_$(1)$(4),$(3)) \
 	    CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_SPEF=$(call CLOCK_SPEF_cluster$(4),$(3)) CLUSTER_LEF=$(TOP_CLUSTER_LEF) \
 	    CLUSTER_LIB=$(TOP_CLUSTER_LIB) CLUSTER_FAST_LIB=$(TOP_CLUSTER_FAST_LIB) \
-	    $(if $(filter yamuna_ic,$(1)),PATH_FROM='$(CLOCK_PATH_FROM)' PLACES='$(CLOCK_PLACES)') REPORT=$$@.new PATHS_REPORT=$(CLOCK_BUILD)/$(1)_$(2)_$(3)$(4)_paths.txt \
+	    $(if $(filter yamuna_ic,$(1)),PATH_FROM='$(CLOCK_PATH_FROM)' PATH_TO='$(CLOCK_PATH_TO)' PLACES='$(CLOCK_PLACES)') REPORT=$$@.new PATHS_REPORT=$(CLOCK_BUILD)/$(1)_$(2)_$(3)$(4)_paths.txt \
 	    $(LAYOUT_RUN) scripts/clock_report.tcl > $(CLOCK_BUILD)/$(1)_$(2)_$(3)$(4).log 2>&1 || \
 	    { tail -5 $(CLOCK_BUILD)/$(1)_$(2)_$(3)$(4).log; exit 1; }
 	@mv $$@.new $$@

@@ -756,8 +756,8 @@ proc describe_path {file title path nominal} {
   puts $file "           $count uncommon launch clock nets on [layer_text $layers] um"
   lassign [row_wires [lrange [dict get $path capture] $common end]] count layers
   puts $file "           $count uncommon capture clock nets on [layer_text $layers] um"
-  puts $file "  start    [register_margins $start]"
-  puts $file "  end      [register_margins $end]"
+  puts $file "  start    [dict get $path start_margins]"
+  puts $file "  end      [dict get $path end_margins]"
   puts $file "  rows     pin, cell, place in um, delay and time in ps"
   foreach part {launch data capture} {
     foreach row [dict get $path $part] {
@@ -860,10 +860,15 @@ if {![llength $worst_ends]} {
 }
 set worst_ends [lrange [lsort -real -index 0 $worst_ends] 0 9]
 
+# The margins of each path's registers are read with the derates, before they are taken off for the
+# nominal timing of the same paths.
 set paths {}
 foreach pick $picks {
   lassign $pick side title from to
-  lappend paths [report_path -path_delay $side -from [sta::find_pin $from] -to [sta::find_pin $to]]
+  set path [report_path -path_delay $side -from [sta::find_pin $from] -to [sta::find_pin $to]]
+  dict set path start_margins [register_margins [dict get $path start]]
+  dict set path end_margins [register_margins [dict get $path end]]
+  lappend paths $path
 }
 unset_timing_derate
 set file [open $::env(PATHS_REPORT) w]
