@@ -351,6 +351,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - passed in 40 min 39 s; GDS and DEF as the main build's
+   * - clock-insertion (clock-insertion)
+     - 8b8a668
+     - clock report of both routed levels, slow and fast corners
+     - +2.1 (kit cut resistances), +9.7 (flow's extraction)
+     - 0
+     - +9.4 (kit cut resistances), +11.1 (flow's extraction)
+     - n/a
+     - n/a
+     - top registers 686.6 ps late, 643.1 ps mean of early and late (slow); partitions' registers 26.2 ps later
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
