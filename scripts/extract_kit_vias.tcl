@@ -8,23 +8,7 @@ foreach lef $::env(EXTRACT_LEFS) {
 }
 read_def $::env(EXTRACT_DEF)
 
-# CUT RESISTANCES
-# The technology LEF gives no cut layer a resistance, so each cut layer takes the figure of the kit's wire
-# estimates (kilohms in setRC.tcl), which sign-off's extraction uses too.
-set tech [ord::get_db_tech]
-set cuts 0
-set handle [open $platform/setRC.tcl]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
-    [$tech findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
-    incr cuts
-  }
-}
-close $handle
-if {!$cuts} {
-  error "no cut resistance in $platform/setRC.tcl"
-}
-
+set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)

@@ -59,6 +59,7 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/6_final.v
 
 # ROUTED TIMING
 # The timer keeps its estimates until the extraction comes back as SPEF.
+set_cut_resistances
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final_report.spef
 read_spef $build/6_final_report.spef

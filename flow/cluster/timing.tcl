@@ -20,6 +20,7 @@ source $platform/setRC.tcl
 # Placed stages are estimated, routed ones extracted. The timer keeps its estimates until the extraction
 # comes back as SPEF.
 if {[string match 6_* $stage]} {
+    set_cut_resistances
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $reports/${stage}_$::env(MODE).spef
     read_spef $reports/${stage}_$::env(MODE).spef

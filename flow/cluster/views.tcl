@@ -19,6 +19,7 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {test_mode scan_en}]
 
 # PARASITICS
+set_cut_resistances
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final_$corner.spef
 read_spef $build/6_final_$corner.spef

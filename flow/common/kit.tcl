@@ -29,3 +29,23 @@ proc bar_cells {allow_slvt} {
     }
     set_dont_use $barred
 }
+
+# The technology LEF gives the cut layers no resistance. Each takes the figure of the kit's wire estimates
+# (kilohms in setRC.tcl), which sign-off's extraction uses too, so that the flow's extracted paths read as
+# sign-off's do. Call it after the technology LEF is read.
+proc set_cut_resistances {} {
+    global platform
+    set tech [ord::get_db_tech]
+    set cuts 0
+    set handle [open $platform/setRC.tcl]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
+            [$tech findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
+            incr cuts
+        }
+    }
+    close $handle
+    if {!$cuts} {
+        error "no cut resistance in $platform/setRC.tcl"
+    }
+}

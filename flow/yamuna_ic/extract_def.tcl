@@ -7,5 +7,6 @@ read_lef $::env(CLUSTER_LEF)
 read_def $::env(EXTRACT_DEF)
 
 define_process_corner -ext_model_index 0 X
+set_cut_resistances
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)
