@@ -254,20 +254,30 @@ if {![llength $top_layers]} {
 } else {
     pass "the flow routes signals and clocks up to M6"
 }
+# The database gives no access to a wire's shapes here, so the routed DEF's NETS section is read as text.
 set high 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > 6} {
+set routes 0
+set handle [open $def]
+set in_nets 0
+while {[gets $handle line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        break
+    } elseif {$in_nets && [regexp {(?:ROUTED|NEW) M(\d+)} $line -> level]} {
+        incr routes
+        if {$level > 6} {
             incr high
         }
     }
 }
+close $handle
 if {$high > 0} {
-    fail "$high signal wire shapes above M6"
+    fail "$high signal wire segments above M6"
+} elseif {$routed && $routes == 0} {
+    fail "the routed DEF holds no signal wire"
+} elseif {$routed} {
+    pass "$routes signal wire segments, none above M6"
 }
 
 # SCAN CHAINS
@@ -279,7 +289,8 @@ proc net_of {inst pin} {
     return [$term getNet]
 }
 
-# Timing repair may buffer a chain's links, so a link is followed back through buffers and inverter pairs.
+# Timing repair may buffer a chain's links, so a link is followed back through buffers and inverter pairs,
+# clock-class inverters (CKINVDC) included, which repair uses on heavy nets.
 proc through_buffers {net} {
     set inversions 0
     while {$net ne "NULL"} {
@@ -291,9 +302,9 @@ proc through_buffers {net} {
         }
         if {$driver eq "NULL"} break
         set master [[[$driver getInst] getMaster] getName]
-        if {[string match BUF* $master] || [string match HB* $master]} {
+        if {[string match *BUF* $master] || [string match HB* $master]} {
             set net [net_of [$driver getInst] A]
-        } elseif {[string match INV* $master]} {
+        } elseif {[string match *INV* $master]} {
             set net [net_of [$driver getInst] A]
             incr inversions
         } else {
