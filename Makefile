@@ -115,7 +115,7 @@ flat-timing:
 # Insertion and skew at every clock sink of both levels, one corner a session on that corner's extracted
 # wires: the partition and the top on their routed DEF, the top with the partition's views, and the top
 # flat, with the partition's routed netlist in each instance. The top's layout sessions also read its worst
-# paths. The kit_vias variant times extractions of the same DEFs with the kit's cut resistances.
+# paths.
 CLOCK_BUILD := build/clock_report
 CLOCK_CORNERS := slow fast
 CLOCK_THREADS ?= $(THREADS)
@@ -130,10 +130,8 @@ CLOCK_PLACES ?= u_refill_engine.g_fifo?0?.* u_refill_engine.g_fifo?1?.* u_refill
 CLOCK_INPUTS = scripts/clock_report.tcl flow/yamuna_ic/corners.tcl flow/common/corners.tcl flow/common/kit.tcl
 CLOCK_SPEF_cluster = $(CLUSTER_BUILD)/6_final_$(1).spef
 CLOCK_SPEF_yamuna_ic = $(TOP_BUILD)/6_final_$(1).spef
-CLOCK_SPEF_cluster_kit_vias = $(CLOCK_BUILD)/cluster_kit_vias.spef
-CLOCK_SPEF_yamuna_ic_kit_vias = $(CLOCK_BUILD)/yamuna_ic_kit_vias.spef
 
-# Runs one session: $(1) level, $(2) view, $(3) corner, $(4) variant (empty or _kit_vias), $(5) build folder,
+# Runs one session: $(1) level, $(2) view, $(3) corner, $(4) suffix of the report's name, $(5) build folder,
 # $(6) constraints
 define clock_case
 $(CLOCK_BUILD)/$(1)_$(2)_$(3)$(4).txt: $(CLOCK_INPUTS) $(6) $(5)/6_final.def $(5)/lib/copied \
@@ -152,31 +150,16 @@ $(CLOCK_BUILD)/$(1)_$(2)_$(3)$(4).txt: $(CLOCK_INPUTS) $(6) $(5)/6_final.def $(5
 endef
 
 CLOCK_CASES := cluster_layout yamuna_ic_layout yamuna_ic_flat
-CLOCK_SUFFIX_extracted :=
-CLOCK_SUFFIX_kit_vias := _kit_vias
-$(foreach variant,extracted kit_vias,$(foreach corner,$(CLOCK_CORNERS), \
-    $(eval $(call clock_case,cluster,layout,$(corner),$(CLOCK_SUFFIX_$(variant)),$(CLUSTER_BUILD),$(CLUSTER_SDC))) \
-    $(eval $(call clock_case,yamuna_ic,layout,$(corner),$(CLOCK_SUFFIX_$(variant)),$(TOP_BUILD),$(TOP_SDC))) \
-    $(eval $(call clock_case,yamuna_ic,flat,$(corner),$(CLOCK_SUFFIX_$(variant)),$(TOP_BUILD),$(TOP_SDC)))))
-
-# Extraction of a routed DEF in the open tool with the kit's cut resistances: $(1) level, $(2) DEF, $(3) LEFs
-define clock_extraction
-$(CLOCK_BUILD)/$(1)_kit_vias.spef: $(2) scripts/extract_kit_vias.tcl $(3)
-	@mkdir -p $$(@D)
-	env FLOW_HOME=$(FLOW_HOME) FLOW_COMMON=flow/common EXTRACT_DEF=$(2) EXTRACT_SPEF=$$@ EXTRACT_LEFS='$(3)' \
-	    $(EXTRACTION_RUN) scripts/extract_kit_vias.tcl > $(CLOCK_BUILD)/$(1)_kit_vias_extract.log 2>&1
-endef
-$(eval $(call clock_extraction,cluster,$(CLUSTER_BUILD)/6_final.def,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef))
-$(eval $(call clock_extraction,yamuna_ic,$(TOP_BUILD)/6_final.def,$(TOP_CLUSTER_LEF)))
+$(foreach corner,$(CLOCK_CORNERS), \
+    $(eval $(call clock_case,cluster,layout,$(corner),,$(CLUSTER_BUILD),$(CLUSTER_SDC))) \
+    $(eval $(call clock_case,yamuna_ic,layout,$(corner),,$(TOP_BUILD),$(TOP_SDC))) \
+    $(eval $(call clock_case,yamuna_ic,flat,$(corner),,$(TOP_BUILD),$(TOP_SDC))))
 
 CLOCK_TABLES = $(foreach case,$(CLOCK_CASES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_BUILD)/$(case)_$(corner)$(1).txt))
 
-.PHONY: clock-report clock-report-kit-vias clock-report-fault
+.PHONY: clock-report clock-report-fault
 clock-report: $(call CLOCK_TABLES,)
 	@cat $^ | tee $(CLOCK_BUILD)/clock_report.txt
-
-clock-report-kit-vias: $(call CLOCK_TABLES,_kit_vias)
-	@cat $^ | tee $(CLOCK_BUILD)/clock_report_kit_vias.txt
 
 # The report must refuse the partition's parasitics for the top, and constraints whose clock reaches no sink.
 CLOCK_FAULT_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_COMMON=flow/common THREADS=$(CLOCK_THREADS) VIEW=layout CORNER=slow \
