@@ -21,6 +21,24 @@ module reset_x_tb #(
 
   always #HALF_PERIOD clk = ~clk;
 
+  // RESETS UNDER TEST
+  // +resets=core applies rst_n alone and +resets=axi rst_axi_n alone. Both are applied together
+  // otherwise. The partition's own reset is applied alone in every run.
+  string resets = "both";
+  bit apply_core;
+  bit apply_axi;
+
+  initial begin
+    void'($value$plusargs("resets=%s", resets));
+    apply_core = resets != "axi";
+    apply_axi = resets != "core";
+    if (resets != "both" && resets != "core" && resets != "axi") begin
+      $display("RESET FAIL unknown selection +resets=%s", resets);
+      $error("unknown reset selection");
+      $finish;
+    end
+  end
+
   // TOP
   logic         rst_n = 1'b1;
   logic         rst_axi_n = 1'b1;
@@ -299,71 +317,106 @@ module reset_x_tb #(
   bit top_done = 1'b0;
   bit watch_edges = 1'b0;
 
-  // rst_axi_n is held for AXI_RESET_CYCLES rising edges of axi_clk_out, counted from 0 to 1 only.
+  // rst_axi_n is held for AXI_RESET_CYCLES rising edges of axi_clk_out, counted from 0 to 1 only. From the
+  // fifth of them every AXI4-Lite ready and valid output must be low.
+  bit axi_done = 1'b0;
+
   initial begin
     int axi_cycles;
     logic previous;
 
     repeat (PRE_RESET_CYCLES) @(negedge clk);
-    rst_axi_n = 1'b0;
-    axi_cycles = 0;
-    previous = 1'bx;
-    while (axi_cycles < AXI_RESET_CYCLES) begin
-      @(negedge clk);
-      if (previous === 1'b0 && axi_clk_out === 1'b1) begin
-        axi_cycles++;
+    if (apply_axi) begin
+      rst_axi_n = 1'b0;
+      axi_cycles = 0;
+      previous = 1'bx;
+      while (axi_cycles < AXI_RESET_CYCLES) begin
+        @(negedge clk);
+        if (previous === 1'b0 && axi_clk_out === 1'b1) begin
+          axi_cycles++;
+        end
+        previous = axi_clk_out;
+        if (axi_cycles > 4) begin
+          expect_low("AXI4-Lite in reset", "axi_awready", axi_awready);
+          expect_low("AXI4-Lite in reset", "axi_wready", axi_wready);
+          expect_low("AXI4-Lite in reset", "axi_bvalid", axi_bvalid);
+          expect_low("AXI4-Lite in reset", "axi_arready", axi_arready);
+          expect_low("AXI4-Lite in reset", "axi_rvalid", axi_rvalid);
+        end
       end
-      previous = axi_clk_out;
+      rst_axi_n = 1'b1;
     end
-    rst_axi_n = 1'b1;
+    axi_done = 1'b1;
   end
 
   initial begin
     logic [1:0]  response;
     logic [31:0] status;
+    logic [31:0] id;
 
     repeat (PRE_RESET_CYCLES) @(negedge clk);
-    rst_n = 1'b0;
+    if (apply_core) begin
+      rst_n = 1'b0;
 
-    // The core domain's outputs settle within 8 cycles, the AXI4-Lite interface's within 4 of axi_clk_out
-    repeat (TOP_RESET_CYCLES / 2) @(negedge clk);
-    repeat (TOP_RESET_CYCLES - TOP_RESET_CYCLES / 2) begin
-      @(negedge clk);
-      check_top_always_on("top in reset");
-      check_top_fetch("top in reset");
-      expect_low("top in reset", "dma_req_valid", dma_req_valid);
-      expect_low("top in reset", "dma_rsp_ready", dma_rsp_ready);
-      expect_low("top in reset", "hpu_power_req", hpu_power_req);
-      expect_low("top in reset", "axi_awready", axi_awready);
-      expect_low("top in reset", "axi_wready", axi_wready);
-      expect_low("top in reset", "axi_arready", axi_arready);
+      // The core domain's outputs settle within 8 cycles, the AXI4-Lite interface's within 4 of axi_clk_out
+      repeat (TOP_RESET_CYCLES / 2) @(negedge clk);
+      repeat (TOP_RESET_CYCLES - TOP_RESET_CYCLES / 2) begin
+        @(negedge clk);
+        check_top_always_on("top in reset");
+        check_top_fetch("top in reset");
+        expect_low("top in reset", "dma_req_valid", dma_req_valid);
+        expect_low("top in reset", "dma_rsp_ready", dma_rsp_ready);
+        expect_low("top in reset", "hpu_power_req", hpu_power_req);
+        expect_low("top in reset", "axi_awready", axi_awready);
+        expect_low("top in reset", "axi_wready", axi_wready);
+        expect_low("top in reset", "axi_arready", axi_arready);
+      end
+      rst_n = 1'b1;
     end
-    rst_n = 1'b1;
+    wait (axi_done);
 
     repeat (SETTLE_CYCLES) @(negedge clk);
-    watch_edges = 1'b1;
+    watch_edges = apply_core && apply_axi;
+    // After rst_n the domain is off and no access in progress may have set HPU_ENABLE
     repeat (CHECK_CYCLES) begin
       @(negedge clk);
       check_top_always_on("top after reset");
       check_top_fetch("top after reset");
+      if (apply_core) begin
+        expect_low("top after reset", "dma_req_valid", dma_req_valid);
+        expect_low("top after reset", "hpu_power_req", hpu_power_req);
+        expect_low("top after reset", "fetch_req_ready", |fetch_req_ready);
+        expect_low("top after reset", "fetch_rsp_valid", |fetch_rsp_valid);
+      end
+    end
+
+    // The AXI4-Lite interface alone is reset over a core domain in any state, and takes a read at once
+    if (!apply_core) begin
+      axi_read(12'h000, id, response);
+      if (response !== 2'b00 || id !== 32'h5943_0100) begin
+        errors++;
+        $display("RESET ERROR %0t AXI4-Lite after reset: ID reads %h with response %b", $time, id, response);
+      end
     end
 
     // Power-up, so that the partitions leave their own reset
-    axi_write(12'h004, 32'h1, response);
-    unknown("top power-up", "axi_bresp of the CTRL write", response, 2);
-    repeat (POWER_UP_CYCLES) @(negedge clk);
-    axi_read(12'h008, status, response);
-    unknown("top power-up", "axi_rresp of the STATUS read", response, 2);
-    if (status[0] !== 1'b1) begin
-      errors++;
-      $display("RESET ERROR %0t top power-up: STATUS is %h, HPU_ON not set", $time, status);
-    end else begin
-      $display("RESET NOTE %0t top powered up, STATUS %h", $time, status);
-    end
-    repeat (CHECK_CYCLES) begin
-      @(negedge clk);
-      check_top_always_on("top after power-up");
-      check_top_fetch("top after power-up");
+    if (apply_core && apply_axi) begin
+      axi_write(12'h004, 32'h1, response);
+      unknown("top power-up", "axi_bresp of the CTRL write", response, 2);
+      repeat (POWER_UP_CYCLES) @(negedge clk);
+      axi_read(12'h008, status, response);
+      unknown("top power-up", "axi_rresp of the STATUS read", response, 2);
+      if (status[0] !== 1'b1) begin
+        errors++;
+        $display("RESET ERROR %0t top power-up: STATUS is %h, HPU_ON not set", $time, status);
+      end else begin
+        $display("RESET NOTE %0t top powered up, STATUS %h", $time, status);
+      end
+      repeat (CHECK_CYCLES) begin
+        @(negedge clk);
+        check_top_always_on("top after power-up");
+        check_top_fetch("top after power-up");
+      end
     end
     watch_edges = 1'b0;
     top_done = 1'b1;
@@ -397,6 +450,9 @@ module reset_x_tb #(
     repeat (CHECK_CYCLES) begin
       @(negedge clk);
       check_partition("partition after reset");
+      expect_low("partition after reset", "miss_valid", partition_miss_valid);
+      expect_low("partition after reset", "inval_done", partition_inval_done);
+      expect_low("partition after reset", "fetch_rsp_valid", |partition_fetch_rsp_valid);
     end
     partition_done = 1'b1;
   end
@@ -405,7 +461,7 @@ module reset_x_tb #(
   initial begin
     wait (top_done && partition_done);
     if (errors == 0) begin
-      $display("RESET PASS");
+      $display("RESET PASS resets %s", resets);
     end else begin
       $display("RESET FAIL %0d unknown or wrong control outputs", errors);
       $error("reset run failed");
