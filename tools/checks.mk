@@ -121,9 +121,145 @@ reset-sim-fault:
 	    echo "FAULT FAIL the reset run failed but did not report axi_bvalid"; exit 1; \
 	fi
 
+# RESETS FROM A RANDOM START STATE
+# Two-state runs of the reset bench on the RTL, whose registers start at random values: each top reset alone
+# and both together, with the partition's own reset alone in every run.
+RESET_RANDOM_SEEDS ?= 1 2 3
+RESET_SELECTIONS := both core axi
+RESET_RANDOM_PARTS := --two-state-module yamuna_ic --two-state-module cluster
+
+reset-sim-random:
+	@mkdir -p $(CHECKS_BUILD)/reset_random
+	printf '%s\n' $(RTL_SOURCES) $(SRAM_MODELS) $(KIT_RVT_MODELS) $(RESET_BENCH) > $(CHECKS_BUILD)/reset_random/files.f
+	@status=0; \
+	for seed in $(RESET_RANDOM_SEEDS); do \
+	    for resets in $(RESET_SELECTIONS); do \
+	        log=$(CHECKS_BUILD)/reset_random/sim_$${resets}_$$seed.log; \
+	        $(RESET_SIM) --two-state=random:$$seed $(RESET_RANDOM_PARTS) +resets=$$resets \
+	            -f $(CHECKS_BUILD)/reset_random/files.f > $$log 2>&1 || status=1; \
+	        grep -q "^RESET PASS resets $$resets$$" $$log || status=1; \
+	        grep -h -e '^RESET PASS' -e '^RESET FAIL' -e '^RESET ERROR' $$log | sed "s/^/seed $$seed: /"; \
+	    done; \
+	done; \
+	exit $$status
+
+# A copy of the configuration registers without the reset of HPU_ENABLE must make a random start fail where
+# HPU_ENABLE starts at 1, which is seed 1 or 3.
+RESET_RANDOM_FAULT_FILE := rtl/top/config_regs.sv
+
+reset-sim-random-fault:
+	@mkdir -p $(CHECKS_BUILD)/reset_random_fault
+	sed '/^      hpu_enable <= 1.b0;$$/d' $(RESET_RANDOM_FAULT_FILE) \
+	    > $(CHECKS_BUILD)/reset_random_fault/$(notdir $(RESET_RANDOM_FAULT_FILE))
+	@if cmp -s $(RESET_RANDOM_FAULT_FILE) $(CHECKS_BUILD)/reset_random_fault/$(notdir $(RESET_RANDOM_FAULT_FILE)); then \
+	    echo "FAULT FAIL the reset of hpu_enable was not found in $(RESET_RANDOM_FAULT_FILE)"; exit 1; \
+	fi
+	@if $(MAKE) --no-print-directory reset-sim-random CHECKS_BUILD=$(CHECKS_BUILD)/reset_random_fault \
+	    RTL_SOURCES="$(subst $(RESET_RANDOM_FAULT_FILE),$(CHECKS_BUILD)/reset_random_fault/$(notdir $(RESET_RANDOM_FAULT_FILE)),$(RTL_SOURCES))" \
+	    > $(CHECKS_BUILD)/reset_random_fault/runs.log 2>&1; then \
+	    echo "FAULT FAIL the random-start runs passed without the reset of hpu_enable"; exit 1; \
+	fi
+	@grep '^seed' $(CHECKS_BUILD)/reset_random_fault/runs.log
+	@if grep -q 'hpu_power_req is 1, must be low' $(CHECKS_BUILD)/reset_random_fault/runs.log; then \
+	    echo "FAULT PASS the random-start runs reported hpu_power_req high after rst_n"; \
+	else \
+	    echo "FAULT FAIL the random-start runs failed but did not report hpu_power_req"; exit 1; \
+	fi
+
+# FOUR-STATE POWER-OFF SIMULATION
+# The bench drops VDD_HPU three times during handler runs. Its bound modules, written from the design under
+# test, make every register, SRAM word and output of the switched domain unknown while the supply is off and
+# test every always-on register and every clamp.
+POWER_OFF_TOP_NETLIST ?= build/yamuna_ic/6_final.v
+POWER_OFF_CLUSTER_NETLIST ?= build/cluster/6_final.v
+POWER_OFF_CLUSTER_CHAINS ?= build/cluster/scan_chains.tsv
+POWER_OFF_BUILD := $(CHECKS_BUILD)/power_off
+POWER_OFF_BENCH := tb/yamuna_tb_pkg.sv tb/axil_master.sv tb/power_off_tb.sv
+POWER_OFF_SIM = nice $(SIMULATOR) sim --threads $(CHECK_THREADS) -nospecify --top power_off_tb
+POWER_OFF_LIB_DIR := build/cluster/lib
+POWER_OFF_LIBS = $(wildcard $(POWER_OFF_LIB_DIR)/asap7sc7p5t_*_RVT_SS_*.lib) \
+    $(POWER_OFF_LIB_DIR)/fakeram_256x128.lib $(POWER_OFF_LIB_DIR)/fakeram_32x46.lib
+KIT_REGISTER_MODELS = $(wildcard $(KIT_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v)
+
+# Writes the bound modules from the RTL: $(1) folder, $(2) RTL sources
+define power_off_rtl_hooks
+	@mkdir -p $(1)
+	@$(call rtl_elaboration,$(1)/yamuna_ic.sv,yamuna_ic,$(POWER_OFF_LIBS),cluster,$(2)) > $(1)/elaboration.log 2>&1 \
+	    || { tail -5 $(1)/elaboration.log; exit 1; }
+	@$(call rtl_elaboration,$(1)/cluster.sv,cluster,$(POWER_OFF_LIBS),,$(2)) >> $(1)/elaboration.log 2>&1 \
+	    || { tail -5 $(1)/elaboration.log; exit 1; }
+	python3 scripts/power_off_hooks.py --form rtl --top $(1)/yamuna_ic.sv --partition $(1)/cluster.sv \
+	    --cells $(KIT_REGISTER_MODELS) --sources $(2) -o $(1)/hooks.sv
+	@printf '%s\n' $(2) $(SRAM_MODELS) $(KIT_RVT_MODELS) $(1)/hooks.sv $(POWER_OFF_BENCH) > $(1)/files.f
+endef
+
+# Writes the bound modules from the netlists: $(1) folder, $(2) top netlist, $(3) partition netlist
+define power_off_netlist_hooks
+	@mkdir -p $(1)
+	python3 scripts/power_off_hooks.py --form netlist --top $(2) --partition $(3) --chains $(POWER_OFF_CLUSTER_CHAINS) \
+	    --cells $(KIT_REGISTER_MODELS) -o $(1)/hooks.sv
+	@printf '%s\n' $(2) $(3) $(SRAM_MODELS) $(KIT_RVT_MODELS) $(wildcard $(CHECKS_BUILD)/cells/*.v) $(1)/hooks.sv \
+	    $(POWER_OFF_BENCH) > $(1)/files.f
+endef
+
+# Runs the bench, which must end in BENCH PASS: $(1) folder
+define power_off_run
+	set -o pipefail; $(POWER_OFF_SIM) -f $(1)/files.f 2>&1 | tee $(1)/sim.log
+	@grep -q '^BENCH PASS' $(1)/sim.log
+endef
+
+power-off-sim: power-off-sim-rtl power-off-sim-netlist
+
+power-off-sim-rtl: $(POWER_OFF_LIB_DIR)/copied
+	$(call power_off_rtl_hooks,$(POWER_OFF_BUILD)/rtl,$(RTL_SOURCES))
+	$(call power_off_run,$(POWER_OFF_BUILD)/rtl)
+
+power-off-sim-netlist: $(CHECKS_BUILD)/cells/copied
+	$(call require,$(POWER_OFF_TOP_NETLIST) $(POWER_OFF_CLUSTER_NETLIST) $(POWER_OFF_CLUSTER_CHAINS))
+	$(call power_off_netlist_hooks,$(POWER_OFF_BUILD)/netlist,$(POWER_OFF_TOP_NETLIST),$(POWER_OFF_CLUSTER_NETLIST))
+	$(call power_off_run,$(POWER_OFF_BUILD)/netlist)
+
+# Two faulty copies must each fail: the RTL with the clamps of u_cluster_2 opened a cycle before the end of
+# the partition's reset run, and the routed top without the clamp of u_cluster_2's miss_valid.
+POWER_OFF_FAULT_FILE := rtl/top/power_sequencer.sv
+POWER_OFF_FAULT_CLAMP := u_clamp_2.g_bit[0].u_and
+POWER_OFF_EARLY := $(POWER_OFF_BUILD)/early_fault
+POWER_OFF_UNCLAMPED := $(POWER_OFF_BUILD)/clamp_fault
+
+power-off-sim-fault: $(POWER_OFF_LIB_DIR)/copied $(CHECKS_BUILD)/cells/copied
+	$(call require,$(POWER_OFF_TOP_NETLIST) $(POWER_OFF_CLUSTER_NETLIST) $(POWER_OFF_CLUSTER_CHAINS))
+	@mkdir -p $(POWER_OFF_EARLY)
+	sed 's/^\(      clamp_open <= {6{state_next == CLAMP_OPEN || state_next == ON}};\)$$/\1\n      clamp_open[2] <= state_next == CLAMP_OPEN || state_next == ON || (state_next == RESET_RUN \&\& count_next == RESET_CYCLES - 1);/' \
+	    $(POWER_OFF_FAULT_FILE) > $(POWER_OFF_EARLY)/$(notdir $(POWER_OFF_FAULT_FILE))
+	@if cmp -s $(POWER_OFF_FAULT_FILE) $(POWER_OFF_EARLY)/$(notdir $(POWER_OFF_FAULT_FILE)); then \
+	    echo "FAULT FAIL the clamp enable was not found in $(POWER_OFF_FAULT_FILE)"; exit 1; \
+	fi
+	$(call power_off_rtl_hooks,$(POWER_OFF_EARLY),$(subst $(POWER_OFF_FAULT_FILE),$(POWER_OFF_EARLY)/$(notdir $(POWER_OFF_FAULT_FILE)),$(RTL_SOURCES)))
+	@if $(POWER_OFF_SIM) -f $(POWER_OFF_EARLY)/files.f > $(POWER_OFF_EARLY)/sim.log 2>&1; then \
+	    echo "FAULT FAIL the power-off run passed with a clamp enable released early"; exit 1; \
+	fi
+	@grep -m 3 '^ERROR' $(POWER_OFF_EARLY)/sim.log
+	@if grep -q 'ERROR cycle [0-9]*: clamp u_clamp_2\..* opened after 15 clock edges of partition reset' $(POWER_OFF_EARLY)/sim.log; then \
+	    echo "FAULT PASS the power-off run reported the clamps of u_cluster_2 opened early"; \
+	else \
+	    echo "FAULT FAIL the power-off run failed but did not report the early clamp enable"; exit 1; \
+	fi
+	scripts/remove_clamp.sh $(POWER_OFF_TOP_NETLIST) '$(POWER_OFF_FAULT_CLAMP)' $(POWER_OFF_UNCLAMPED)/yamuna_ic.v
+	$(call power_off_netlist_hooks,$(POWER_OFF_UNCLAMPED),$(POWER_OFF_UNCLAMPED)/yamuna_ic.v,$(POWER_OFF_CLUSTER_NETLIST))
+	@if $(POWER_OFF_SIM) -f $(POWER_OFF_UNCLAMPED)/files.f > $(POWER_OFF_UNCLAMPED)/sim.log 2>&1; then \
+	    echo "FAULT FAIL the power-off run passed without $(POWER_OFF_FAULT_CLAMP)"; exit 1; \
+	fi
+	@grep -m 3 '^ERROR' $(POWER_OFF_UNCLAMPED)/sim.log
+	@if grep -q 'ERROR cycle [0-9]*: .*unknown' $(POWER_OFF_UNCLAMPED)/sim.log; then \
+	    echo "FAULT PASS the power-off run reported an unknown value without $(POWER_OFF_FAULT_CLAMP)"; \
+	else \
+	    echo "FAULT FAIL the power-off run failed but reported no unknown value"; exit 1; \
+	fi
+
 # ALL
-checks: check-clamps check-vt reset-sim
-checks-faults: check-clamps-fault check-vt-fault reset-sim-fault
+checks: check-clamps check-vt reset-sim reset-sim-random power-off-sim
+checks-faults: check-clamps-fault check-vt-fault reset-sim-fault reset-sim-random-fault power-off-sim-fault
 
 .PHONY: check-clamps check-clamps-placed check-clamps-fault check-vt check-vt-fault reset-sim reset-sim-rtl reset-sim-netlist \
-    reset-sim-fault checks checks-faults
+    reset-sim-fault reset-sim-random reset-sim-random-fault power-off-sim power-off-sim-rtl power-off-sim-netlist power-off-sim-fault checks \
+    checks-faults

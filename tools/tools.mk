@@ -20,6 +20,10 @@ EXTRACTION_RUN = $(EXTRACTOR) -no_splash -no_init -threads 1 -exit
 # Four-state run of a netlist bench without timing: $(1) file list, $(2) bench top, $(3) seed
 netlist_simulation = nice $(SIMULATOR) sim -nospecify --threads $(THREADS) -f $(1) --top $(2) --seed $(3)
 
+# The RTL elaborated into one flat module, as the power-off simulation reads its registers from it: $(1) output,
+# $(2) top, $(3) Liberty files, $(4) modules left as boxes, $(5) sources
+rtl_elaboration = $(SYNTHESIS) elab --top $(2) $(addprefix --lib ,$(3)) $(addprefix --blackbox ,$(4)) -o $(1) $(5)
+
 # EQUIVALENCE
 # Proves a netlist equal to the RTL: $(1) build folder, $(2) top, $(3) Liberty files, $(4) RTL files,
 # $(5) netlist, $(6) stages of its synthesis, $(7) clocks, $(8) inputs held constant (name: value, ...),
