@@ -105,7 +105,24 @@ set. Each chain holds 4,698 to 4,705 flops.
 Power-off simulation
 --------------------
 
-A four-state simulation of the block drops VDD_HPU in the middle of a workload (the partition outputs go
-unknown), installs a region while the partitions are off, powers them up again and runs handlers. It
-checks that no unknown value reaches an always-on register or a south-edge output, and it passes on the
-RTL (run reset-simulation).
+``make power-off-sim`` runs a four-state simulation of the block on the RTL and on the routed top with its
+six routed partitions, whose paths ``POWER_OFF_TOP_NETLIST`` and ``POWER_OFF_CLUSTER_NETLIST`` give. While
+VDD_HPU is off every register, SRAM word and output of the partitions and every fetch-port buffer output is
+unknown, and the registers and SRAM words stay unknown after the supply returns until the design writes
+them. The bench drops the supply three times during handler runs:
+
+- after the driver clears HPU_ENABLE with refills in flight, whose responses come back only during the
+  next power-up;
+- when the regulator lowers ``hpu_power_ok`` in the cycle in which ``u_cluster_5`` takes an INVALIDATE
+  command, with the supply removed 8 cycles later;
+- while an AXI4-Lite write and read are in progress.
+
+After each power-up the handlers fetch a region that was installed or moved while the domain was off, and
+every response must match the reference model. From the first drop on, every always-on register is tested
+by name in every cycle, and every clamp gate at its pins: its enable is known and low while the supply is
+off, no unknown passes it, and it opens only after 16 partition clock edges in reset. Both runs pass
+(run power-off-simulation).
+
+In the routed netlist a partition's ``scan_out`` is unknown after a power-up until the last register of
+each chain is written. It passes the open clamps into the scan inputs of the next partition and of the
+top's own segments, which take it only in scan shift, and the block's ``scan_out`` ports stay known.

@@ -225,8 +225,10 @@ Power domains and clamps
 * The fetch ports run between two switched domains (the core array and VDD_HPU), so they are not clamped.
   Their top buffers stand in a row strip along the north edge that is powered from VDD_HPU, so that no
   always-on cell sees a floating input.
-* The power-off simulation drops the domain mid-workload, installs a region, powers up and runs handlers
-  again, and checks that no unknown reaches an always-on register or a south-edge output.
+* The power-off simulation drops the domain three times during handler runs, with every register, SRAM
+  word and output of the domain unknown while it is off, installs and moves regions, powers up and runs
+  handlers again. It checks that no unknown reaches an always-on register or a south-edge output, on the
+  RTL and on the routed netlists.
 
 Protocol model checking
 -----------------------

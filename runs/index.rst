@@ -351,6 +351,16 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - passed in 40 min 39 s; GDS and DEF as the main build's
+   * - power-off-simulation
+     - 6f2ad26
+     - power-off simulation with state loss on the RTL and the routed netlists; resets from random starts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - both pass, 3 drops, 14,274 responses checked on the netlists in 171 s; both faulty copies fail;
+       9 of 9 random-start reset runs pass
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

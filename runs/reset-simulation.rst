@@ -32,4 +32,5 @@ region, powers up and runs handlers again; it passed on the RTL of commit f2c25a
 checked and no unknown at a south-edge output or an always-on register. Both benches were seen to fail on
 a bad input: a copy of the AXI4-Lite slave without the reset of ``axi_bvalid``, and a bypassed clamp.
 
-Not run: either simulation on the routed netlists.
+Not run: either simulation on the routed netlists. Both have since run there, the power-off bench with
+the domain's state lost while it is off (run power-off-simulation).
