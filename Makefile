@@ -237,7 +237,7 @@ ci-yamuna_ic: yamuna_ic
 	    $(TOP_BUILD)/reports/6_final_timing.txt \
 	    --drc $(TOP_BUILD)/reports/6_route_drc.rpt $(TOP_BUILD)/reports/6_eco_slow_drc.rpt \
 	    $(TOP_BUILD)/reports/6_final_drc.rpt
-	$(MAKE) scan-sim
+	$(MAKE) scan-sim power-off-sim reset-sim-random
 	$(call listed_miss,yamuna_ic_flat_timing,$(MAKE) flat-timing)
 	$(SIGNOFF) run signoff/yamuna_ic.toml --early $(TOP_BUILD)/4_repair.def -j $(THREADS) --out build/signoff/yamuna_ic.early
 
