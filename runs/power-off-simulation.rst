@@ -153,6 +153,23 @@ run checks the outputs that its reset must hold low during the reset, the idle o
 (``hpu_power_req`` and ``dma_req_valid`` low, so no access in progress before ``rst_n`` set HPU_ENABLE),
 an ID read after ``rst_axi_n`` alone, and the power-up after both.
 
+On the routed layouts of the new outline
+---------------------------------------
+
+The first run on the netlists of cluster-outline-2 and yamuna-ic-outline-2 (commit 063a716) failed in
+cycle 51, before the first drop::
+
+    ERROR cycle 51: unknown south-edge control output: 00000000000000000001xxxxx
+
+The unknown bits were ``scan_out[4:0]`` of the block. The top's segments are stitched by place, and on
+the new layout five of them end on a register without a reset. The bench had taken ``scan_out`` for a
+control output, but the interface specification, section Scan, says that outside scan shift its value
+has no meaning. The bench now leaves ``scan_out`` out of the control outputs. It still fails on any
+south-edge bit, ``scan_out`` included, that was known before the first drop and is unknown after it.
+The run then passed (``make power-off-sim-netlist``, 14,274 responses, 8,651 always-on registers and 764
+always-on clock gates watched, 113,808 cycles of an unknown partition ``scan_out`` through an open
+clamp), and ``make power-off-sim-fault`` again reported both faulty copies.
+
 Findings and weaknesses
 -----------------------
 

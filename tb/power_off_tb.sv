@@ -255,11 +255,12 @@ module power_off_tb;
     dma_rsp_error <= dma_drive.response_error;
 
     // No unknown on a south-edge control output, on a payload while its valid is high, or on any
-    // south-edge bit that was known before the domain was first dropped
+    // south-edge bit that was known before the domain was first dropped. scan_out is no control output:
+    // outside scan shift its value has no meaning, and a chain's last flop may hold no reset value.
     south = {dma_req_valid, dma_rsp_ready, hpu_power_req, axi_clk_out, axi_awready, axi_wready, axi_bvalid, axi_arready,
              axi_rvalid, scan_out, dma_req_addr, dma_req_id, axi_bresp, axi_rdata, axi_rresp};
-    if (live && $isunknown(south[133:109]))
-      fail($sformatf("unknown south-edge control output: %b", south[133:109]));
+    if (live && $isunknown(south[133:125]))
+      fail($sformatf("unknown south-edge control output: %b", south[133:125]));
     if (live && dma_req_valid === 1'b1 && $isunknown({dma_req_addr, dma_req_id}))
       fail($sformatf("unknown DMA request payload %h %h", dma_req_addr, dma_req_id));
     if (live && axi_bvalid === 1'b1 && $isunknown(axi_bresp))
