@@ -194,10 +194,19 @@ signoff: CHECK_TOP_NETLIST = $(TOP_BUILD)/6_final.v
 signoff: CHECK_VT_DESIGNS = $(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def
 signoff: signoff-cluster signoff-yamuna_ic flat-timing scan-sim checks
 
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
+
 signoff-cluster signoff-yamuna_ic: signoff-%: %
 	@mkdir -p build/signoff
-	set -o pipefail; $(SIGNOFF) run signoff/$*.toml -j $(THREADS) --out build/signoff/$* | tee build/signoff/$*.log
+	set -o pipefail; $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$* | tee build/signoff/$*.log
 	tail -1 build/signoff/$*.log | grep -q 'SIGNOFF PASS'
+
+# A release is the same run with the release bars, whose figures are recorded, and the hand-off folders.
+.PHONY: release
+release:
+	$(MAKE) -k signoff SIGNOFF_FLAGS='--release --record'
+	$(MAKE) handoff
 
 # CONTINUOUS INTEGRATION
 # Every check here fails on what signoff/pending does not list. Sign-off runs go one at a time. A project
