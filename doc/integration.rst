@@ -123,8 +123,8 @@ its own registers in the same way.
 Outline and bumps
 -----------------
 
-The routed die is 994.5 by 181.2 um. The fetch ports stand on the north edge, each above its partition,
-and every other port at the centre of the south edge.
+The routed die is 994.464 by 175.77 um (run yamuna-ic-outline-2). The fetch ports stand on the north
+edge, each above its partition, and every other port at the centre of the south edge.
 
 Bumps stand on a 48 um grid over the whole outline, in four rows of 21. Bumps over the partitions carry
 VDD_HPU, bumps over the top's own area (the south row) carry VDD, and VSS alternates with both, which
@@ -134,8 +134,8 @@ gives 31 VDD_HPU, 11 VDD and 42 VSS bumps. Their coordinates are written to
 Partition outline and pins
 --------------------------
 
-The placed partition ``cluster`` has a die of 156.33 by 150.12 um. Its supply pins are the M6 straps of
-VDD and VSS, and every signal pin is on M5.
+The placed partition ``cluster`` has a die of 155.952 by 144.72 um (run cluster-outline-2). Its supply
+pins are the M6 straps of VDD and VSS, and every signal pin is on M5.
 
 * North edge. The fetch pins of each unit stand above that unit, in port order.
 * South edge. ``scan_in`` stands under the west logic column and ``scan_out`` under the east one. The
