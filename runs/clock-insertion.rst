@@ -327,6 +327,65 @@ corner, where a delay buffer gives 17.2 ps late and 15.4 ps early.
      - None on A, B and C; 10 ps on the fetch inputs for every 100 ps taken off both the register tree and the partition's insertion
      - The register tree's 270 ps of delay buffers match the partition's 276 to 320 ps inside, so the partition's tree would have to shrink first
 
+After the new outline and the extraction fix
+--------------------------------------------
+
+The first proposal was built: every extraction of the flow now sets the kit's cut resistances
+(063a716), so the route and ECO stages repair against parasitics that read as sign-off's. The outline
+changed at the same time (runs/outline.rst). The clock moves and the RTL copy of the flags were not
+built, because the first change together with the new layout already removed the register-to-register
+paths from the top's worst ends. The report was run again on the layouts of 063a716
+(``make clock-report CLOCK_THREADS=2``, 53 s), where the flow's extraction equals the former kit_vias
+set, which was then removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, slow corner unless named
+     - yamuna-ic-full-9 (84c3455)
+     - yamuna-ic-outline-2 (063a716)
+   * - top setup at sign-off
+     - +2.4 ps
+     - +13.0 ps
+   * - top setup after the ECO, flow, against sign-off
+     - +9.7 ps, 7.3 ps high
+     - +13.2 ps, 0.2 ps high
+   * - worst end at sign-off
+     - beat FIFO 1 read pointer to the east sender
+     - ``fetch_rsp_ready[19]`` into ``u_cluster_4`` (port budget)
+   * - worst register-to-register end at sign-off
+     - +2.4 ps (the same)
+     - +15.8 ps, AXI4-Lite address register to the region table
+   * - beat FIFO 1 read pointer, worst end, flow
+     - +15.7 ps
+     - +18.6 ps (to ``dma_rsp_ready``)
+   * - top registers, ``core_clk``: min, mean, max late arrival
+     - 666.5, 686.6, 711.9 ps
+     - 669.2, 696.9, 724.8 ps
+   * - mean of early and late, top registers
+     - 643.1 ps (77.2%)
+     - 653.2 ps (78.4%)
+   * - mean of early and late, partition registers, flat
+     - 669.3 ps, 26.2 ps after the top
+     - 686.6 ps, 33.4 ps after the top
+   * - the same at the fast corner
+     - 364.9 ps against 335.6 ps, 29.3 ps after
+     - 379.0 ps against 342.7 ps, 36.3 ps after
+   * - partition registers alone, slow: min, mean, max, skew
+     - 332.8, 342.2, 353.3, 20.5 ps
+     - 346.1, 357.4, 368.6, 22.5 ps
+
+The margin is now set by the fetch ports. Their budgets count from a top register's late clock and end
+at a partition pin, with only the clock port in common, so the derate on the uncommon clock paths costs
+them about 50 ps (66.1 ps of slack without derates against 12.6 ps with them, on the flow's parasitics).
+A shorter clock would help there, but the top's register tree carries nine delay buffers to stand level
+with the partitions' 290 to 330 ps of internal insertion, so the partition's tree would have to shrink
+first. The partition's registers now sit 15 ps later inside the partition than before (357.4 against
+342.2 ps), which follows the denser rows. The partitions' registers sit further after the top's than
+before, which matters only where the budgets are counted from the mean over every register (the
+weakness that runs/flat-timing.rst records).
+
 Not run or not checked
 ----------------------
 

@@ -388,6 +388,61 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - n/a
      - both pass, 3 drops, 14,274 responses checked on the netlists in 171 s; both faulty copies fail;
        9 of 9 random-start reset runs pass
+   * - cluster-outline-1 (outline)
+     - b92dbcd
+     - whole sign-off of the partition at the new outline, SIGNOFF FAIL on the stale pending row and record only
+     - +6.9 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - die 22,569.4 um2, 63.4% utilization; IR 0.13% VDD, 0.15% VSS at 20.91 mW; cells 7,892.6 um2
+   * - yamuna-ic-outline-1 (outline)
+     - b92dbcd
+     - whole sign-off of the top at the new outline, SIGNOFF FAIL on the pending row, record and levels only
+     - +11.9 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - die 174,796.9 um2; IR 0.52% VDD, 0.28% VDD_HPU, 0.58% VSS at 141.43 mW
+   * - cluster-outline-2 (outline)
+     - 063a716
+     - whole sign-off of the partition with the cut resistances in the flow's extraction, SIGNOFF PASS
+     - +6.9 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - as cluster-outline-1; mutants 93.3% and 95%; recorded in runs/signoff.csv
+   * - yamuna-ic-outline-2 (outline)
+     - 063a716
+     - whole sign-off of the top with the ECO on sign-off's parasitics, SIGNOFF PASS
+     - +13.0 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - IR 0.52% VDD, 0.28% VDD_HPU, 0.58% VSS at 141.44 mW; mutants 93.3% and 85%; recorded in runs/signoff.csv
+   * - checks-outline-2 (outline, power-off-simulation)
+     - 063a716 (bench fix b7d8f6f)
+     - the project's checks on the layouts of yamuna-ic-outline-2
+     - flat +10.6
+     - 0
+     - flat +9.4
+     - n/a
+     - n/a
+     - scan shift, clamps (282), Vt (top 9.25%, partition 6.98%), power intent, timing views (within 1.2 ps),
+       four-state and random-start resets, power-off simulation on the netlists all pass
+   * - clock-insertion-2 (clock-insertion)
+     - 063a716
+     - clock report of both routed levels, slow and fast corners
+     - +12.6 (flow)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - top registers 696.9 ps late, 653.2 ps mean of early and late (slow); partitions' registers 33.4 ps later
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

@@ -90,3 +90,52 @@ address, which carries eight hold buffers for the -60 ps minimum input delay. It
 with the denser rows. The top gained 9.5 ps of setup. Its worst path of yamuna-ic-full-9, from a beat
 FIFO's read pointer to the east spine sender, was repaired in the ECO with a different set of cells on
 the new layout.
+
+Runs cluster-outline-2 and yamuna-ic-outline-2
+----------------------------------------------
+
+Commit 063a716 adds the kit's cut resistances to every extraction of the flow (runs/clock-insertion.rst
+gives the cause) and fixes the floorplan check on routed DEFs. Both levels were rebuilt from the
+floorplan stage and both whole sign-off runs, with ``--record``, gave SIGNOFF PASS::
+
+    SIGNOFF PASS cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS yamuna_ic: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's layout is the same as in cluster-outline-1, since its repairs run on global-route
+estimates, and its figures are unchanged. The top's ECO now repairs on parasitics that read as
+sign-off's, and its flow figure after the ECO (+13.2 ps) agrees with sign-off's within 0.3 ps, where
+yamuna-ic-outline-1 read +10.7 ps in the flow and +11.9 ps at sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (sign-off)
+     - cluster-outline-2
+     - yamuna-ic-outline-2
+   * - die
+     - 22,569.4 um2 (goal 22,600)
+     - 174,796.9 um2 (goal 175,100)
+   * - setup, slow corner, every mode
+     - +6.9 ps
+     - +13.0 ps
+   * - hold, fast corner, every mode
+     - +9.9 ps
+     - +9.4 ps
+   * - IR drop
+     - 0.13% VDD, 0.15% VSS (limit 0.3%)
+     - 0.52% VDD, 0.28% VDD_HPU, 0.58% VSS (limit 2.1%)
+   * - power
+     - 20.91 mW
+     - 141.44 mW
+   * - mutants, all and control
+     - 93.3%, 95%
+     - 93.3%, 85%
+   * - lines and branches
+     - 99.16%, 99.32%
+     - 98.34%, 97.96%
+
+The top's worst setup end is now a fetch port, ``fetch_rsp_ready[19]`` into ``u_cluster_4``
+(+13.0 ps). Its budget counts from a top register's late clock and ends at the partition's pin, with
+only the clock port in common, so about 50 ps of the 5% derate falls on it (``make clock-report``). The
+worst register-to-register path, from the AXI4-Lite address register to the region table, has +15.8 ps.
