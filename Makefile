@@ -216,7 +216,7 @@ define listed_miss
 endef
 
 # The function checks of each level need no layout, so they run beside the layout flow, which goes
-# level by level. Each of the three takes THREADS cores.
+# level by level. Each of the three jobs takes THREADS cores.
 .PHONY: ci ci-function ci-function-cluster ci-function-yamuna_ic ci-layout ci-cluster ci-yamuna_ic
 ci:
 	$(MAKE) -j 3 --output-sync=target ci-function-cluster ci-function-yamuna_ic ci-layout
@@ -226,9 +226,11 @@ ci-function: ci-function-cluster ci-function-yamuna_ic
 ci-function-cluster ci-function-yamuna_ic: ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$*.ci
 
+# The layout flow runs one target at a time, since its stages' stamps are rewritten by each make that
+# reads them.
 ci-layout:
-	$(MAKE) ci-cluster
-	$(MAKE) ci-yamuna_ic
+	$(MAKE) -j1 ci-cluster
+	$(MAKE) -j1 ci-yamuna_ic
 
 ci-cluster: cluster cluster-final-equivalence
 	python3 scripts/check_flow_results.py --level cluster \
