@@ -74,3 +74,16 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# FAULTS
+[[fault]]
+name = "line_buffer_kept"
+patch = "tests/faults/line_buffer_kept.patch"
+fails = "bench"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "tests/faults/cut_scan_chain.sh cluster"
+command = "make scan-sim-cluster THREADS=3"
+says = "wrong bits in chains 5"
+needs = ["build/cluster/6_final.v", "build/cluster/scan_chains.tsv"]

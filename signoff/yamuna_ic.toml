@@ -68,3 +68,26 @@ reason = "test mode takes the core reset around its synchronizer, so the tester 
 scheme = "synchroniser"
 from = ["hpu_power_ok"]
 reason = "the regulator's power-good, an outside pin"
+
+# FAULTS
+# The clamp of u_cluster_2's inval_done is left out of the synthesized top. The synthesis runs on the
+# patched copy alone, so the partition's views and the kit libraries are taken as they are.
+[[fault]]
+name = "clamp_left_out"
+patch = "tests/faults/clamp_left_out.patch"
+build = "make build/yamuna_ic/1_synth.v -o build/yamuna_ic/lib/copied -o build/cluster/cluster_slow.lib"
+command = "make check-clamps"
+says = "drives no clamp of u_clamp_2"
+needs = ["build/yamuna_ic/1_synth.v", "build/cluster/cluster_slow.lib"]
+
+[[fault]]
+name = "line_buffer_kept"
+patch = "tests/faults/line_buffer_kept.patch"
+fails = "bench"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "tests/faults/cut_scan_chain.sh yamuna_ic"
+command = "make scan-sim-yamuna_ic THREADS=3"
+says = "wrong bits in chains 5"
+needs = ["build/yamuna_ic/6_final.v", "build/yamuna_ic/scan_chains.tsv", "build/cluster/6_final.v", "build/cluster/scan_chains.tsv"]
