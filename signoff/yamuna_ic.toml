@@ -80,6 +80,14 @@ command = "make check-clamps"
 says = "drives no clamp of u_clamp_2"
 needs = ["build/yamuna_ic/1_synth.v", "build/cluster/cluster_slow.lib"]
 
+# The same clamp hazard on the routed top: the power-off simulation must report the unknown that passes.
+[[fault]]
+name = "routed_clamp_left_out"
+build = "tests/faults/remove_routed_clamp.sh"
+command = "make power-off-sim-netlist"
+says = "unknown"
+needs = ["build/yamuna_ic/6_final.v", "build/cluster/6_final.v", "build/cluster/scan_chains.tsv"]
+
 [[fault]]
 name = "line_buffer_kept"
 patch = "tests/faults/line_buffer_kept.patch"
