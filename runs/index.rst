@@ -443,6 +443,24 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - n/a
      - n/a
      - top registers 696.9 ps late, 653.2 ps mean of early and late (slow); partitions' registers 33.4 ps later
+   * - ci-run-10 (ci-time)
+     - 308b45a
+     - CI on a clean clone with the three parallel jobs, failed at the top's timing view check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - two checks of one sub-make rewrote the same stage stamps at once; failed after 16 min 28 s
+   * - ci-run-11 (ci-time)
+     - e1ffd9f
+     - CI on a clean clone, layout job serial inside the parallel jobs
+     - as yamuna-ic-outline-2
+     - 0
+     - as yamuna-ic-outline-2
+     - 0
+     - 0 router
+     - passed in 21 min 47 s (was 40 min 39 s in ci-run-6); GDS and DEF as the main build's
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

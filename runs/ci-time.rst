@@ -1,0 +1,41 @@
+CI time
+=======
+
+CI aims at 30 minutes. The clean-clone runs up to ci-run-9 took 38 min 50 s to 41 min, because
+``make ci`` ran its three parts one after the other. In ci-run-6 (84c3455), for example:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part of ``make ci``
+     - time in ci-run-6
+     - time in ci-run-11
+   * - partition: bench, coverage and mutants (sign-off command)
+     - 6 min 15 s
+     - 5 min 37 s, beside the others
+   * - top: bench, coverage and mutants (sign-off command), of which mutants 15 min
+     - 14 min 48 s
+     - 15 min 39 s, beside the others
+   * - layout flow of both levels to GDS, equivalence, the project's checks, early sign-off runs
+     - 19 min 36 s (the whole run less the two parts above)
+     - 21 min 47 s, the longest job; it now also runs the power intent, timing view and power-off checks
+   * - whole run
+     - 40 min 39 s
+     - 21 min 47 s
+
+The function checks need no layout, and the layout flow needs no result of theirs. ``make ci`` now
+runs three jobs at once: the partition's function checks, the top's, and the layout flow, level by
+level. Each job takes four threads, twelve of the machine's fifteen cores. No check was dropped, and
+the layout job is now the longest.
+
+ci-run-10 (308b45a) failed after 16 min 28 s at the top's timing view check::
+
+    rm: cannot remove 'build/yamuna_ic/4_repair.md5.new': No such file or directory
+    make[4]: *** [flow/yamuna_ic.mk:146: build/yamuna_ic/4_repair.md5] Error 1
+
+Under ``make -j 3`` the sub-makes of the layout job took job slots too, so the power intent check and
+the timing view check ran at once, and both rewrote the top's stage stamps. The layout job's sub-makes
+now run with ``-j1`` (e1ffd9f). ci-run-11 (e1ffd9f), on a clean clone with an empty home folder, then
+passed in 21 min 47 s, and its partition GDS, top GDS and top DEF were equal byte for byte to those of
+the main build, which yamuna-ic-outline-2 signed off.
