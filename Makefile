@@ -202,10 +202,11 @@ signoff-cluster signoff-yamuna_ic: signoff-%: %
 	set -o pipefail; $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$* | tee build/signoff/$*.log
 	tail -1 build/signoff/$*.log | grep -q 'SIGNOFF PASS'
 
-# A release is the same run with the release bars, whose figures are recorded, and the hand-off folders.
+# A release is the same run with the release bars, which compares its figures with runs/signoff.csv,
+# and the hand-off folders. The figures are recorded by a run of its own (SIGNOFF_FLAGS=--record).
 .PHONY: release
 release:
-	$(MAKE) -k signoff SIGNOFF_FLAGS='--release --record'
+	$(MAKE) -k signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
 
 # CONTINUOUS INTEGRATION

@@ -85,7 +85,7 @@ needs = ["build/yamuna_ic/1_synth.v", "build/cluster/cluster_slow.lib"]
 name = "routed_clamp_left_out"
 build = "tests/faults/remove_routed_clamp.sh"
 command = "make power-off-sim-netlist"
-says = "unknown"
+says = "unknown enable"
 needs = ["build/yamuna_ic/6_final.v", "build/cluster/6_final.v", "build/cluster/scan_chains.tsv"]
 
 [[fault]]
