@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/cluster.mk
 -include flow/yamuna_ic.mk
 -include model/model.mk
+-include tests/mutants/mutants.mk
 
 .PHONY: FORCE all
 FORCE:
