@@ -351,6 +351,33 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - passed in 40 min 39 s; GDS and DEF as the main build's
+   * - mut_faults_cluster, mut_faults_top (signoff-faults)
+     - 03509ae
+     - sign-off faults check alone, two jobs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS 2 of 2 (partition) in 237 s and 3 of 3 (top) in 245 s; every planted fault caught
+   * - mut_cluster_mutants, mut_top_mutants (mutant-survivors)
+     - 03509ae
+     - sign-off mutants check alone, two jobs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - partition 96.7% and 95% (23 set aside) in 490 s, top 93.3% and 85% in 1,528 s; same survivors
+   * - mutant-proofs (mutant-survivors)
+     - b336e79
+     - proofs of three survivors by the open tools
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - partition 23 in 1,303 s, top 93 in 3,055 s and top 3 in under a second, all proved
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

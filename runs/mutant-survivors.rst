@@ -1,100 +1,180 @@
 Mutant survivors
 ================
 
-The top's mutation run in yamuna-ic-full-8 caught 27 of 30 mutants (90%) and 16 of 20 in control logic
-(80%). Seven survived at the top and three at the partition. Each was read against the RTL and the
-interface specification to find a test that would see it at the ports.
+The sign-off command's mutants check on the bench of 84c3455 leaves five survivors at the top (3, 9, 93,
+98 and 99) and three at the partition (3, 23 and 98). Each was read against the RTL and the interface
+specification, and each was either proved equal to the RTL or kept with the reason that no bench case can
+see it. Three are proved. The other five change only an order or a timing that the specification leaves
+free, or could not be proved in the time that we gave them, so no bench case was added for them.
 
-Added tests
------------
-
-Survivor 105 stuck ``refill_valid`` at 1 in the merge term of ``u_cluster_2``'s miss unit, for slot 3
-only. The errors run first gained a case (ca06adf) in which a unit demands the last line of the address
-space, whose DMA response is an error, and a second unit of the partition demands the same line 0 to 5
-cycles later. A copy of the RTL with the term stuck for all four slots fails it with two DMA requests in
-partition 2, but the drawn mutant survived, because that case always merges into slot 0.
-
-The second case (84c3455, ``merged_demand_errors_slot_3``) reaches slot 3. In every partition, slots 0
-to 2 are taken by a prefetch and two demands whose DMA responses the bench's DMA model keeps back. A
-demand in no region then makes error refills through slot 3, so that the last transfer on the refill
-port is of slot 3 when units 3 and 2 demand one line in DMA error. The case checks one DMA request for
-that line in each partition and one error for each demand. A copy of the RTL with the drawn mutant
-applied by hand fails it in both rounds, in partition 2 only, with two DMA requests. The same commit
-makes the first case restore the DMA latency that it found. The errors run's log on the unchanged RTL
-was otherwise identical (16,742 responses checked, 1,467 DMA requests).
-
-Survivor 23 inverted the test-mode reset input of partition 5's reset bypass. The reset_core run now
-ends with a test mode case (84c3455). With HPU_ENABLE at 0 and ``test_mode`` set, it checks that
-``hpu_power_req`` is high and that every partition follows ``rst_n`` alone: every ``fetch_req_ready``
-is high before a minimum-length pulse, low through it, and high again after it. The run then returns to
-functional mode inside a reset and runs traffic again. The hand-mutated copy fails with
-``fetch_req_ready 0fffff with test_mode set and rst_n high``. The cycle checks that expect
-``hpu_power_req`` low while the domain is off now hold in functional operation only, since the interface
-specification has it high in test mode.
-
-With both cases, the mutation runs on the bench of 84c3455 (``--only lock,design,bench,coverage,mutants``)
-gave these results. Coverage did not change (98.34% of lines and 97.96% of branches at the top). The
-twelve runs took 12.0 s in the simulator, against 10.1 s before.
+Survivors and outcomes
+----------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 14 58
+   :widths: 10 45 45
+
+   * - survivor
+     - what it changes
+     - outcome
+   * - top 3
+     - ``refill_engine.sv:345``: the compare of the east beat FIFO's head ID with entry 1 is stuck at 0, so
+       that FIFO never frees entry 1 or marks it bad.
+     - Proved by its condition at the refill engine's ports (mutant-proof-refill_engine_top_3, under a
+       second). The east FIFO takes only beats whose ID is 12 or more, and its entries start at 0, so no
+       head that the sender frees or marks carries ID 1.
+   * - top 9
+     - ``spine_sender.sv:85``: the west spine's sender raises ``refill_drop`` in the cycle in which it sends
+       an invalidation command.
+     - Still surviving. The flag travels with ``refill_valid`` low, and every partition reads
+       ``refill_drop`` only together with ``refill_valid``, so no port of the top shows it. The sender's own
+       ports do show it, so a proof needs the six partitions' logic beside the top's, which was not tried.
+   * - top 93
+     - ``fetch_unit.sv:143`` in unit 3 of ``u_cluster_0``: the unit takes rows while its transfer is still
+       choosing its line buffer (``!transfer_allocating`` stuck at 1 in ``waiting_for_rows``).
+     - Proved equal at the partition's ports (mutant-proof-cluster_top_93, 3,055 s). No row, forward or
+       retry of a new transfer can reach the unit before its fourth cycle, when the line buffer is chosen.
+   * - top 98
+     - ``round_robin_arbiter.sv:42`` in bank 0 of ``u_cluster_5``: the priority moves only in cycles
+       without a grant to the engine and stays put after each grant.
+     - Still surviving. The bank still grants one waiting unit whenever any waits, and only the order
+       changes. The specification gives no arbitration order or fairness bound, and the responses come in
+       another order, so the mutant is not equal at the ports either.
+   * - top 99
+     - ``bank.sv:114`` in bank 2 of ``u_cluster_0``: the row sender issues one more SRAM read in the cycle
+       in which its transfer is cancelled.
+     - Still surviving. The extra row carries the cancelled transfer's number, which the unit no longer
+       takes, and the bank counts as busy for two more cycles, so ``status_idle`` (and CLUSTER_IDLE in
+       STATUS) can rise up to two cycles later. The specification fixes no such timing.
+   * - partition 3
+     - ``round_robin_arbiter.sv:28`` in the miss unit: while none of banks 0 to 2 asks, bit 2 of the plain
+       grant is set. With no miss at all the priority then moves to bank 3, and with bank 3 alone asking
+       bank 2 gets a grant that it ignores.
+     - Still surviving. Only the order in which the miss unit takes misses of several banks changes (and
+       with it the slot and DMA ID of each line). The specification leaves that order free.
+   * - partition 23
+     - ``miss_unit.sv:310``: the retry pulse of a slot's wait list no longer compares the waiting unit's
+       transfer number.
+     - Proved equal at the partition's ports (mutant-proof-cluster_23, 1,303 s). A stale entry of a wait
+       list lasts only for the cycle after the unit's transfer number changes, and in that cycle the unit
+       is requesting or has no transfer, so it ignores retry.
+   * - partition 98
+     - ``miss_unit.sv:88``: every refill transfer ends a slot's wait (``refill_held_drop`` stuck at 1 in
+       ``refill_bad_end``), so the units on its retry list look the line up again at each good row.
+     - Still surviving. Data, errors and DMA requests do not change. The extra lookups cost bank cycles
+       and move the response by a few cycles, which the specification leaves open for a miss. A bank-hit
+       latency check on another unit could see the extra lookup only in the cycles next to the row writes,
+       where a refill already counts as contention. The same miter as for the proofs, with this mutant
+       applied by hand, fails in frame 7 on the enable of bank 2's tag SRAM, which is that extra lookup.
+
+Proofs
+------
+
+A proof applies the mutant by hand to a copy of the RTL (a patch under tests/cases/mutants) and compares
+the copy with the RTL at the ports of the unit that holds it, the partition or the top's refill engine::
+
+    make mutant-proofs
+
+Both designs start from zeros and take any inputs, as in the sign-off command's own proofs. The SRAMs are
+cut out, their input pins compared and their read data shared as free inputs, which only widens what is
+proved. Equal ports of the partition or the refill engine make the top's ports equal too. Top 93 sits in one
+unit, so its patch changes only unit 3, through a parameter.
+
+Top 3 changes the refill engine only where the east FIFO's head carries ID 1 while the sender frees or
+marks a line, so it is proved by that condition: a watch module (tests/cases/mutants) raises ``bad`` on
+it, and ``pdr`` proves that the RTL never raises it. The same watch with ID 12 in place of 1 gave a
+counterexample in frame 3, as it must. A miter of the mutant itself was undecided (``dprove``, 238 s).
+
+The equivalence checker was tried first on partition 23, on the RTL against the synthesized mutant and
+on the synthesized RTL against the synthesized mutant, both from reset. Both ended without an answer
+(exit 2) after 28 and 16 minutes, and tools/README.rst gives the two jobs and the checker's verdicts. Its
+search pairs the registers of both designs and proves the pairing over one clock, and over one clock the
+transfer numbers of the units do differ: the mutated retry fires in any state with a stale wait entry
+and the unit waiting for rows. No such state follows another, which needs a second clock of induction.
+So the open tools stand in for this step. Yosys builds the miter, and ABC's signal correspondence over
+two frames followed by ``dprove`` proves it. The first miter exposed every wire as a port and gave a
+counterexample on the inner ``retry`` in frame 7, which is why the target exposes only the SRAM pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - case
+     - time
+     - result
+   * - cluster_23
+     - 1,303 s
+     - ``Networks are equivalent.  Time =  1276.09 sec``
+   * - cluster_top_93
+     - 3,055 s
+     - ``Networks are equivalent.  Time =  3032.45 sec``
+   * - refill_engine_top_3
+     - under a second
+     - ``Property proved.  Time =    0.24 sec``
+
+Survivor 23 set aside or not
+----------------------------
+
+The sign-off command replaces a survivor "as set aside" when a proof of its own shows that it changes only
+a RAM's idle pins, unused reads, an address bit or scan mode. For survivor 23 that proof is a ``pdr`` run
+under ``prlimit --cpu=20``. The runs compared have the same RTL and bench (the inputs in their
+report.json carry equal hashes for every RTL and bench file), and the proof's model comes out in one of
+two forms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - runs
+     - first line of ``spread23.log``
+     - outcome
+   * - first mutation run of 84c3455, mut_cluster_base, mut_cluster_mutants, mut_path_length
+     - ``2 : 0 82 68``
+     - ``Property proved.`` in 16.0 to 17.7 s, so 23 is set aside and redrawn (96.7%)
+   * - cluster-full-5, cluster-full-6
+     - ``2 : 0 219 42``
+     - cut off by the CPU limit at 11 to 14 s of ``pdr``'s clock, then ``Reached local conflict limit
+       (500)`` in the equivalence proof, so 23 stays a survivor (93.3%)
+
+The CI runs of 7d3dff1 and 84c3455 also kept 23 as a survivor, and their proof logs were not kept. The
+first form proves within three seconds of the limit. The second is a different model: its frames fill with
+other clauses from the first line on, and it was never seen to finish. A copy of the tree at another path
+of the same length as that of the whole runs (mut_path_length) still gave the first form, so the length of
+the path is not the cause. Our runs with one, two and three jobs all gave the first form and the two whole
+runs with four jobs the second, but the first attempt at cluster-full-5, also a whole run, is recorded as
+setting 23 aside, so the job count alone does not decide it either. We did not look further into how the
+command builds the model. Since survivor 23 is proved equal by our own run, either figure is sound, and we
+quote the lower one, 93.3%.
+
+Scores
+------
+
+No bench case changed, and the scores are those of the bench of 84c3455.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
 
    * - level
      - all
      - control
-     - survivors
+     - run, time
    * - top
-     - 93.3%
-     - 85%
-     - 3, 9, 93, 98, 99
+     - 93.3% (28 of 30)
+     - 85% (17 of 20)
+     - mut_top_mutants, ``--only mutants -j 2``, 1,528 s
    * - partition
-     - 93.3% (96.7%)
-     - 95%
-     - 3, 23, 98 (3, 98)
+     - 96.7% (29 of 30, 23 set aside)
+     - 95% (19 of 20)
+     - mut_cluster_mutants, ``--only mutants -j 2``, 490 s; 93.3% where 23 is not set aside
 
-The partition's figure depends on whether the sign-off command sets survivor 23 aside. In some runs it
-set 23 aside by its own rule, without proof, and drew another mutant in its place, which gives 96.7% and
-the survivors in parentheses. It did so in the first mutation run of 84c3455 and in the first attempt at
-cluster-full-5, and not in cluster-full-5 itself or in the CI runs of 7d3dff1 and 84c3455, which give
-93.3%. No new test changes the partition's figure, and we quote 93.3%.
+The bench check passes at both levels on the same tree (mut_cluster_bench and mut_top_bench, 15 of 15
+items, 100 s and 109 s with one job). The twelve runs took 9.5 s and 9.9 s in the simulator.
 
-Survivors that the ports cannot show
-------------------------------------
+Not checked
+-----------
 
-The top's survivors 3, 9, 93, 98 and 99, and the partition's 3, 23 and 98, remain. For the partition's
-23 and 98, a copy of the RTL with the mutant applied by hand passed all twelve runs. The reasons below
-were found by reading the RTL, and none was proved formally.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - survivor
-     - reason
-   * - top 3
-     - The compare ``head_id == 1`` on the east beat FIFO. That FIFO takes only IDs 12 to 31, and the bad
-       event is raised only with a valid head, so the compare is 0 wherever it is used.
-   * - top 9
-     - Sets the drop flag in a cycle that sends an invalidation command. A partition reads
-       ``refill_drop`` only with ``refill_valid``, so the flag is never sampled.
-   * - top 93
-     - ``transfer_allocating`` is set only in the first three cycles of a line transfer, before any row
-       of it can arrive, so no row with the new transfer number can meet the guard.
-   * - top 98
-     - Bank 0 of partition 5 grants waiting units in another order but always grants one. The
-       specification gives no arbitration order or fairness bound.
-   * - top 99
-     - The extra read in a cancel cycle returns a row tagged with the cancelled transfer's number, which
-       the unit no longer accepts. It keeps the bank busy about two cycles longer, and the specification
-       fixes no idle timing.
-   * - partition 3
-     - Changes the miss unit's priority pointer, and its grant only when no bank asks. Only the order of
-       a partition's misses changes, and the specification leaves that order free.
-   * - partition 23
-     - A stale retry bit exists only in the cycle after a unit's transfer number changes. In that cycle
-       the unit is requesting or has no transfer, and it ignores retry.
-   * - partition 98
-     - Ends a slot's retry list at its first good refill row, so a waiting unit looks up the line again
-       at each row and waits again. Data, errors and DMA request counts do not change, only bank
-       traffic and timing, which the specification leaves open.
+- Top 9 has no proof. A miter of the whole top with its six partitions was not tried.
+- The proofs start from zeros rather than from reset with every register free, as the sign-off
+  command's proofs do.
+- The equivalence checker gave no answer on partition 23, so the proofs rest on the open tools.

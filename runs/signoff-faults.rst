@@ -1,0 +1,59 @@
+Sign-off faults
+===============
+
+The sign-off configurations now plant three of the block's own hazards, each in a copy of the project and
+its build, and the faults check must see each one caught. The top's configuration holds all three, and the
+partition's the two that fit it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - fault
+     - what is planted
+     - what catches it
+   * - clamp_left_out (top)
+     - tests/faults/clamp_left_out.patch: ``inval_done`` of ``u_cluster_2`` reaches the west miss bus
+       without its clamp, and the top is synthesized again from the patched RTL.
+     - ``make check-clamps`` on the synthesized top: ``VIOLATION u_cluster_2/inval_done: net _09587_
+       drives no clamp of u_clamp_2``
+   * - line_buffer_kept (both)
+     - tests/faults/line_buffer_kept.patch: the fetch unit's invalidation pass clears only error entries,
+       so line buffers of the region outlive the command and INVAL_BUSY.
+     - The bench's inval run (``core 3 word address 0020018e (accepted 337): data 123ba6c6, expected
+       562885e4``) and its random run.
+   * - scan_chain_cut (both)
+     - tests/faults/cut_scan_chain.sh: the scan input of the middle flop of chain 5 is cut in the level's
+       routed netlist.
+     - ``make scan-sim-cluster`` or ``make scan-sim-yamuna_ic``: ``SCAN FAIL 65 wrong bits in chains 5``
+       (partition), 70 wrong bits at the top.
+
+The check runs alone with ``--only faults``. It runs each fault on its own copy, and each command and the
+bench once more on a clean copy, where they must pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - run
+     - time
+     - per fault, from its logs
+   * - mut_faults_cluster (``-j 2``)
+     - 237 s, PASS 2 of 2
+     - line_buffer_kept 2 min 1 s (bench of the faulty copy), clean bench 1 min 47 s, scan_chain_cut
+       about 1 s for the cut and 1 s for each scan run
+   * - mut_faults_top (``-j 2``)
+     - 245 s, PASS 3 of 3
+     - clamp_left_out 11 s (9 s of it synthesis), line_buffer_kept 2 min 1 s, clean bench 1 min 56 s,
+       scan_chain_cut 17 s for each scan run
+
+The clamp fault's synthesis uses the project's own script, which sets four threads, so the run was held
+to two processors. Its build names the partition's Liberty and the kit's copies as old (``make -o``),
+so that a copy with new file times cannot start the partition's flow again.
+
+Not checked
+-----------
+
+- The power-off simulation does not yet see the clamp fault. clamp_left_out is an RTL patch, so a second
+  entry with the same patch can name the new power-off simulation target once it is in.
+- The partition has no clamp of its own, so its configuration has no clamp fault.
