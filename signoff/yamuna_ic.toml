@@ -78,7 +78,7 @@ patch = "tests/faults/clamp_left_out.patch"
 build = "make build/yamuna_ic/1_synth.v -o build/yamuna_ic/lib/copied -o build/cluster/cluster_slow.lib"
 command = "make check-clamps"
 says = "drives no clamp of u_clamp_2"
-needs = ["build/yamuna_ic/1_synth.v", "build/cluster/cluster_slow.lib"]
+needs = ["build/yamuna_ic/1_synth.v", "build/yamuna_ic/lib/*.lib", "build/cluster/cluster_slow.lib"]
 
 [[fault]]
 name = "line_buffer_kept"
