@@ -46,9 +46,12 @@ bench once more on a clean copy, where they must pass.
      - 245 s, PASS 3 of 3
      - clamp_left_out 11 s (9 s of it synthesis), line_buffer_kept 2 min 1 s, clean bench 1 min 56 s,
        scan_chain_cut 17 s for each scan run
+   * - mut_faults_top2 (``-j 3``), after the clamp fault's needs named the Liberty copies
+     - 202 s, PASS 3 of 3
+     - as mut_faults_top
 
-The clamp fault's synthesis uses the project's own script, which sets four threads, so the run was held
-to two processors. Its build names the partition's Liberty and the kit's copies as old (``make -o``),
+The clamp fault's synthesis uses the project's own script, which sets four threads, so the runs were held
+to two and three processors. Its build names the partition's Liberty and the kit's copies as old (``make -o``),
 so that a copy with new file times cannot start the partition's flow again.
 
 Not checked
