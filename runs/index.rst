@@ -359,7 +359,8 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - n/a
      - n/a
      - n/a
-     - PASS 2 of 2 (partition) in 237 s and 3 of 3 (top) in 245 s; every planted fault caught
+     - PASS 2 of 2 (partition) in 237 s and 3 of 3 (top) in 245 s, and 3 of 3 again (mut_faults_top2,
+       0446930) in 202 s; every planted fault caught
    * - mut_cluster_mutants, mut_top_mutants (mutant-survivors)
      - 03509ae
      - sign-off mutants check alone, two jobs
