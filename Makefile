@@ -7,6 +7,7 @@ include flow/cluster.mk
 -include flow/yamuna_ic.mk
 include flow/handoff.mk
 -include model/model.mk
+-include tests/mutants/mutants.mk
 
 .PHONY: FORCE all
 FORCE:
