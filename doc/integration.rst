@@ -76,7 +76,8 @@ The views were checked against the routed netlists in one context (run abstract-
 in a wrapper that drives its pins straight, ``clk`` is ideal at the view's pin, and the port budgets of the
 level's functional constraints count from that ``clk`` edge, since a view has no register to count from.
 In that context the worst setup and hold slack of every port group at the slow and fast corners agrees
-with the routed netlist within 2.0 ps, which is below the top's least sign-off setup slack (+2.4 ps).
+with the routed netlist within 2.0 ps (1.2 ps at most on the layouts of run yamuna-ic-outline-2, whose
+least sign-off setup slack is +13.0 ps).
 Integration should time the views in the same way.
 
 - The top's view has ``clk`` as its only clock pin, and relates the AXI4-Lite pins to it. The master's

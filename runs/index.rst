@@ -489,6 +489,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - n/a
      - n/a
      - partition 23 in 1,303 s, top 93 in 3,055 s and top 3 in under a second, all proved
+   * - release-1 (release-1)
+     - 0751aca
+     - ``make release`` on a clean clone with an empty build folder, SIGNOFF PASS at both levels with the release bars
+     - +6.9 partition, +13.0 top (sign-off)
+     - 0
+     - +9.9 partition, +9.4 top (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - 71 min 11 s; faults 2 of 2 and 4 of 4; every project check passes; GDS and DEF as the main build's
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

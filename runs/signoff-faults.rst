@@ -1,9 +1,9 @@
 Sign-off faults
 ===============
 
-The sign-off configurations now plant three of the block's own hazards, each in a copy of the project and
-its build, and the faults check must see each one caught. The top's configuration holds all three, and the
-partition's the two that fit it.
+The sign-off configurations plant the block's own hazards, each in a copy of the project and its build,
+and the faults check must see each one caught. The top's configuration holds four, and the partition's
+the two that fit it.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +17,10 @@ partition's the two that fit it.
        without its clamp, and the top is synthesized again from the patched RTL.
      - ``make check-clamps`` on the synthesized top: ``VIOLATION u_cluster_2/inval_done: net _09587_
        drives no clamp of u_clamp_2``
+   * - routed_clamp_left_out (top)
+     - tests/faults/remove_routed_clamp.sh: the clamp of ``u_cluster_2``'s ``miss_valid`` is taken out of
+       the routed top's netlist and its input wired to its output.
+     - ``make power-off-sim-netlist``: ``ERROR cycle 230: clamp u_clamp_0.g_bit[0].u_and: unknown enable``
    * - line_buffer_kept (both)
      - tests/faults/line_buffer_kept.patch: the fetch unit's invalidation pass clears only error entries,
        so line buffers of the region outlive the command and INVAL_BUSY.
@@ -54,9 +58,16 @@ The clamp fault's synthesis uses the project's own script, which sets four threa
 to two and three processors. Its build names the partition's Liberty and the kit's copies as old (``make -o``),
 so that a copy with new file times cannot start the partition's flow again.
 
+The fourth fault, routed_clamp_left_out, first looked for ``unknown``. Its first faults run
+(faults-test, c6ea537, 223 s) refused it::
+
+    error routed_clamp_left_out: the command prints 'unknown' without the fault too
+
+since a clean run's summary counts the cycles of an unknown partition ``scan_out``. It now looks for
+``unknown enable``, which only the faulty run prints (0751aca). The release run (runs/release-1.rst) then caught all four faults of the top
+(163 s) and both of the partition (66 s).
+
 Not checked
 -----------
 
-- The power-off simulation does not yet see the clamp fault. clamp_left_out is an RTL patch, so a second
-  entry with the same patch can name the new power-off simulation target once it is in.
 - The partition has no clamp of its own, so its configuration has no clamp fault.
