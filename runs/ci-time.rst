@@ -39,3 +39,6 @@ the timing view check ran at once, and both rewrote the top's stage stamps. The 
 now run with ``-j1`` (e1ffd9f). ci-run-11 (e1ffd9f), on a clean clone with an empty home folder, then
 passed in 21 min 47 s, and its partition GDS, top GDS and top DEF were equal byte for byte to those of
 the main build, which yamuna-ic-outline-2 signed off.
+
+ci-run-12 (8f38d20), on a clean clone with the machine otherwise idle, passed in 16 min 41 s. ci-run-11
+had run while other simulations used part of the machine.

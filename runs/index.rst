@@ -498,6 +498,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 (sign-off DRC passes)
      - 71 min 11 s; faults 2 of 2 and 4 of 4; every project check passes; GDS and DEF as the main build's
+   * - ci-run-12 (ci-time)
+     - 8f38d20
+     - CI on a clean clone of the release commit and its records, machine otherwise idle
+     - as yamuna-ic-outline-2
+     - 0
+     - as yamuna-ic-outline-2
+     - 0
+     - 0 router
+     - passed in 16 min 41 s
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
