@@ -32,14 +32,8 @@ rename $(3) $(2)
 design -stash $(2)
 endef
 
-# The miter of the RTL and one mutant, as an AIGER file with every register at 0: $(1) case
-define mutant_miter
-$(call mutant_design,.,original,$(call mutant_unit,$(1)))
-$(call mutant_design,$(MUTANT_BUILD)/$(1),mutant,$(call mutant_unit,$(1)))
-design -copy-from original -as original original
-design -copy-from mutant -as mutant mutant
-miter -equiv -flatten original mutant miter
-hierarchy -top miter
+# Maps the design to an AIGER file with every register at 0: $(1) path without its extension
+define mutant_aiger
 opt -fast
 techmap
 opt -fast
@@ -48,7 +42,18 @@ setundef -init -zero
 dffunmap
 aigmap
 opt_clean
-write_aiger -map $(MUTANT_BUILD)/$(1)/miter.map $(MUTANT_BUILD)/$(1)/miter.aig
+write_aiger -map $(1).map $(1).aig
+endef
+
+# The miter of the RTL and one mutant: $(1) case
+define mutant_miter
+$(call mutant_design,.,original,$(call mutant_unit,$(1)))
+$(call mutant_design,$(MUTANT_BUILD)/$(1),mutant,$(call mutant_unit,$(1)))
+design -copy-from original -as original original
+design -copy-from mutant -as mutant mutant
+miter -equiv -flatten original mutant miter
+hierarchy -top miter
+$(call mutant_aiger,$(MUTANT_BUILD)/$(1)/miter)
 endef
 
 # The condition of a watch, as an AIGER file with its one output bad: $(1) case, $(2) unit
@@ -64,15 +69,7 @@ read_verilog -sv tests/cases/mutants/$(1).sv
 hierarchy -top $(1)_watch
 flatten
 memory_map
-opt -fast
-techmap
-opt -fast
-setundef -zero
-setundef -init -zero
-dffunmap
-aigmap
-opt_clean
-write_aiger -map $(MUTANT_BUILD)/$(1)/watch.map $(MUTANT_BUILD)/$(1)/watch.aig
+$(call mutant_aiger,$(MUTANT_BUILD)/$(1)/watch)
 endef
 
 $(MUTANT_BUILD)/%/rtl/copied: tests/cases/mutants/%.patch $(CLUSTER_RTL)
@@ -85,9 +82,9 @@ $(MUTANT_BUILD)/%/miter.aig: $(MUTANT_BUILD)/%/rtl/copied tests/mutants/mutants.
 	$(file > $(MUTANT_BUILD)/$*/miter.ys,$(call mutant_miter,$*))
 	yosys -q -l $(MUTANT_BUILD)/$*/miter.log $(MUTANT_BUILD)/$*/miter.ys > /dev/null 2>&1
 
+# The whole recipe is expanded before its first line runs, so the folder is made during that expansion.
 $(MUTANT_BUILD)/%/watch.aig: tests/cases/mutants/%.sv $(MUTANT_FILES_refill_engine) tests/mutants/mutants.mk
-	@mkdir -p $(@D)
-	$(file > $(MUTANT_BUILD)/$*/watch.ys,$(call mutant_watch,$*,$(call mutant_unit,$*)))
+	$(shell mkdir -p $(@D))$(file > $(MUTANT_BUILD)/$*/watch.ys,$(call mutant_watch,$*,$(call mutant_unit,$*)))
 	yosys -q -l $(MUTANT_BUILD)/$*/watch.log $(MUTANT_BUILD)/$*/watch.ys > /dev/null 2>&1
 
 # Signal correspondence over two frames first, since a mutant that survives differs only in states that a
