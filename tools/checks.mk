@@ -223,6 +223,20 @@ define power_off_run
 	@grep -q '^BENCH PASS' $(1)/sim.log
 endef
 
+# Runs a faulty copy, which must fail with the given error: $(1) folder, $(2) the fault, $(3) pattern of the
+# error, $(4) what the error reports
+define power_off_fault
+	@if $(POWER_OFF_SIM) -f $(1)/files.f > $(1)/sim.log 2>&1; then \
+	    echo "FAULT FAIL the power-off run passed $(2)"; exit 1; \
+	fi
+	@grep -m 3 '^ERROR' $(1)/sim.log
+	@if grep -q '$(3)' $(1)/sim.log; then \
+	    echo "FAULT PASS the power-off run reported $(4)"; \
+	else \
+	    echo "FAULT FAIL the power-off run failed $(2) but did not report $(4)"; exit 1; \
+	fi
+endef
+
 power-off-sim: power-off-sim-rtl power-off-sim-netlist
 
 power-off-sim-rtl: $(POWER_OFF_LIB_DIR)/copied
@@ -250,26 +264,10 @@ power-off-sim-fault: $(POWER_OFF_LIB_DIR)/copied $(CHECKS_BUILD)/cells/copied
 	    echo "FAULT FAIL the clamp enable was not found in $(POWER_OFF_FAULT_FILE)"; exit 1; \
 	fi
 	$(call power_off_rtl_hooks,$(POWER_OFF_EARLY),$(subst $(POWER_OFF_FAULT_FILE),$(POWER_OFF_EARLY)/$(notdir $(POWER_OFF_FAULT_FILE)),$(RTL_SOURCES)))
-	@if $(POWER_OFF_SIM) -f $(POWER_OFF_EARLY)/files.f > $(POWER_OFF_EARLY)/sim.log 2>&1; then \
-	    echo "FAULT FAIL the power-off run passed with a clamp enable released early"; exit 1; \
-	fi
-	@grep -m 3 '^ERROR' $(POWER_OFF_EARLY)/sim.log
-	@if grep -q 'ERROR cycle [0-9]*: clamp u_clamp_2\..* opened after 15 clock edges of partition reset' $(POWER_OFF_EARLY)/sim.log; then \
-	    echo "FAULT PASS the power-off run reported the clamps of u_cluster_2 opened early"; \
-	else \
-	    echo "FAULT FAIL the power-off run failed but did not report the early clamp enable"; exit 1; \
-	fi
+	$(call power_off_fault,$(POWER_OFF_EARLY),with a clamp enable released early,ERROR cycle [0-9]*: clamp u_clamp_2\..* opened after 15 clock edges of partition reset,the clamps of u_cluster_2 opened early)
 	scripts/remove_clamp.sh $(POWER_OFF_TOP_NETLIST) '$(POWER_OFF_FAULT_CLAMP)' $(POWER_OFF_UNCLAMPED)/yamuna_ic.v
 	$(call power_off_netlist_hooks,$(POWER_OFF_UNCLAMPED),$(POWER_OFF_UNCLAMPED)/yamuna_ic.v,$(POWER_OFF_CLUSTER_NETLIST))
-	@if $(POWER_OFF_SIM) -f $(POWER_OFF_UNCLAMPED)/files.f > $(POWER_OFF_UNCLAMPED)/sim.log 2>&1; then \
-	    echo "FAULT FAIL the power-off run passed without $(POWER_OFF_FAULT_CLAMP)"; exit 1; \
-	fi
-	@grep -m 3 '^ERROR' $(POWER_OFF_UNCLAMPED)/sim.log
-	@if grep -q 'ERROR cycle [0-9]*: .*unknown' $(POWER_OFF_UNCLAMPED)/sim.log; then \
-	    echo "FAULT PASS the power-off run reported an unknown value without $(POWER_OFF_FAULT_CLAMP)"; \
-	else \
-	    echo "FAULT FAIL the power-off run failed but reported no unknown value"; exit 1; \
-	fi
+	$(call power_off_fault,$(POWER_OFF_UNCLAMPED),without $(POWER_OFF_FAULT_CLAMP),ERROR cycle [0-9]*: .*unknown,an unknown value without $(POWER_OFF_FAULT_CLAMP))
 
 # ALL
 checks: check-clamps check-vt reset-sim reset-sim-random power-off-sim
