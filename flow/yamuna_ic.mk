@@ -231,8 +231,13 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/yamuna_ic.lyt $(
 # PARASITICS
 # The final DEF on the partition's abstract is extracted as the route and ECO stages extract it. The kit has
 # a single set of extraction rules, so the files of both corners hold the same parasitics.
+# The extraction writes the date into the header, which is left empty, as the partition's is, so that the
+# hand-off files are equal from one build to the next.
+spef_without_date = @sed -i '1,10s/^\*DATE ".*"$$/*DATE ""/' $(1)
+
 $(TOP_BUILD)/6_final_%.spef: $(TOP_BUILD)/6_final.def flow/yamuna_ic/extract_def.tcl flow/common/kit.tcl $(TOP_CLUSTER_LEF)
 	$(call top_stage,7_extract_$*,env $(TOP_ENV) EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACTION_RUN) flow/yamuna_ic/extract_def.tcl)
+	$(call spef_without_date,$@)
 
 # VIEWS
 # Each corner's Liberty is written in a session of its own, from the functional constraints without the

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import datetime
 import hashlib
 import os
 import subprocess
@@ -45,8 +44,7 @@ for entry in arguments.entries:
         log = os.path.join(arguments.logs, stage + ".log")
         if not os.path.isfile(log):
             sys.exit(f"FAIL no log {log} of the stage that wrote {source}")
-        finished = datetime.datetime.fromtimestamp(os.path.getmtime(log), datetime.timezone.utc)
-        made_by = f"stage {stage}, finished {finished:%Y-%m-%d %H:%M} UTC"
+        made_by = f"stage {stage}"
     rows.append((name, view, case, sha256(path), made_by))
 
 lines = [
