@@ -5,6 +5,7 @@ include tools/tools.mk
 -include tools/checks.mk
 include flow/cluster.mk
 -include flow/yamuna_ic.mk
+-include flow/yamuna_ic_eco1.mk
 include flow/handoff.mk
 -include model/model.mk
 -include tests/mutants/mutants.mk
