@@ -158,9 +158,14 @@ $(foreach corner,$(CLOCK_CORNERS), \
 
 CLOCK_TABLES = $(foreach case,$(CLOCK_CASES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_BUILD)/$(case)_$(corner)$(1).txt))
 
-.PHONY: clock-report clock-report-fault
+.PHONY: clock-report clock-report-fault fetch-clock-reference
 clock-report: $(call CLOCK_TABLES,)
 	@cat $^ | tee $(CLOCK_BUILD)/clock_report.txt
+
+# The fetch-port registers of each partition, from the flat sessions alone
+fetch-clock-reference: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_BUILD)/yamuna_ic_flat_$(corner).txt)
+	@for report in $^; do head -1 $$report; sed -n '/fetch-port registers/,/^$$/p' $$report; done | \
+	    tee $(CLOCK_BUILD)/fetch_clock_reference.txt
 
 # The report must refuse the partition's parasitics for the top, and constraints whose clock reaches no sink.
 CLOCK_FAULT_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_COMMON=flow/common THREADS=$(CLOCK_THREADS) VIEW=layout CORNER=slow \

@@ -160,6 +160,85 @@ if {![llength $sinks]} {
   error "no clock sinks in $level"
 }
 
+proc stats {values} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  list [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]
+}
+
+# FETCH-PORT REGISTERS
+# In the flat view, the registers behind each partition's fetch ports: those that start a path to one of its
+# fetch outputs, and those that end a path from one of its fetch inputs. A port belongs to the
+# partition of its core, four cores a partition, and a register found outside that partition stops the report.
+set fetch_widths {fetch_req_valid 1 fetch_req_ready 1 fetch_req_addr 30 fetch_rsp_valid 1 fetch_rsp_ready 1
+  fetch_rsp_data 32 fetch_rsp_error 1}
+set fetch_rows {}
+if {$level eq "yamuna_ic" && $view eq "flat"} {
+  set clock_pin_of {}
+  foreach sink $sinks {
+    lassign $sink clock group pin late early
+    if {$clock eq "core_clk" && [string match "* registers" $group]} {
+      dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $sink
+    }
+  }
+
+  set port_sets {}
+  foreach port [get_ports fetch_*] {
+    if {![regexp {^(\w+)\[(\d+)\]$} [get_full_name $port] -> bus bit] || ![dict exists $fetch_widths $bus]} {
+      error "fetch port [get_full_name $port] has no known width"
+    }
+    set partition u_cluster_[expr {$bit / [dict get $fetch_widths $bus] / 4}]
+    dict lappend port_sets "$partition [get_property $port direction]" $port
+  }
+
+  set found_by_side {}
+  foreach partition $partition_names {
+    set found {}
+    foreach {direction side} {output launch input capture} {
+      if {![dict exists $port_sets "$partition $direction"]} {
+        error "$partition has no fetch $direction ports"
+      }
+      set ports [dict get $port_sets "$partition $direction"]
+      if {$direction eq "output"} {
+        set pins [get_fanin -to $ports -flat -startpoints_only -trace_arcs enabled]
+      } else {
+        set pins [get_fanout -from $ports -flat -endpoints_only -trace_arcs enabled]
+      }
+      set registers {}
+      foreach pin $pins {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {![llength $cell]} continue
+        set instance [get_full_name $cell]
+        if {![dict exists $clock_pin_of $instance]} continue
+        if {[lindex [split $instance /] 0] ne $partition} {
+          error "fetch ports of $partition reach register $instance"
+        }
+        dict set registers $instance 1
+        dict set found $instance 1
+      }
+      set count [dict size $registers]
+      if {!$count} {
+        error "no register behind the fetch ${direction}s of $partition"
+      }
+      dict set found_by_side $partition $side $count
+    }
+    set lates {}
+    set earlies {}
+    set both {}
+    foreach instance [dict keys $found] {
+      lassign [dict get $clock_pin_of $instance] clock group pin late early
+      lappend lates $late
+      lappend earlies $early
+      lappend both [expr {($late + $early) / 2}]
+    }
+    lappend fetch_rows [list $partition [dict get $found_by_side $partition launch] \
+      [dict get $found_by_side $partition capture] [llength $lates] {*}[stats $lates] {*}[stats $earlies] \
+      [lindex [stats $both] 1]]
+  }
+}
+
 # PARTITION INSERTION FROM THE TIMING VIEW
 # At the top, a partition's registers sit between its view's min_clock_tree_path and max_clock_tree_path
 # after its clock pin, looked up at the pin's slew.
@@ -225,13 +304,6 @@ if {$level eq "yamuna_ic" && $view eq "layout"} {
 # Arrivals are late (the setup launch) with the derates of the constraints, skew is the late maximum less
 # the late minimum, and "both" is the mean of early and late arrivals, which port budgets count from. The
 # clock divider stays out of "every sink", since its output is a clock.
-proc stats {values} {
-  set total 0.0
-  foreach value $values {
-    set total [expr {$total + $value}]
-  }
-  list [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]
-}
 
 set file [open $report w]
 puts $file "clock insertion in ps, $level, $view view, $corner corner, [file tail $spef]"
@@ -296,6 +368,17 @@ if {[llength $partition_rows]} {
   foreach row $partition_rows {
     lassign $row clock instance late early slew inside_min inside_max
     puts $file [format "%-12s %7.1f %7.1f %6.1f %8.1f %8.1f" $instance $late $early $slew $inside_min $inside_max]
+  }
+}
+
+if {[llength $fetch_rows]} {
+  puts $file ""
+  puts $file "core_clk at the fetch-port registers of each partition, rising edge, in ps: late and early arrival"
+  puts $file "with the late and early derates, and the mean of both"
+  puts $file [format "%-12s %6s %7s %9s %7s %7s %7s %7s %7s %7s %7s" partition launch capture registers \
+    "late min" mean max "early min" mean max both]
+  foreach row $fetch_rows {
+    puts $file [format "%-12s %6d %7d %9d %8.1f %7.1f %7.1f %9.1f %7.1f %7.1f %7.1f" {*}$row]
   }
 }
 
