@@ -112,6 +112,23 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 flat-timing:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(FLAT_STAMPS)
 
+# The functional modes again, with the fetch-port budgets counted from the register nearest the mean over
+# every register of the block rather than over the top's own. Every case runs each time, its report goes
+# beside the others, and the target fails where a slack is negative.
+FLAT_BLOCK_MODES := func func_hpu_off
+
+.PHONY: flat-timing-block
+flat-timing-block: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef \
+    $(CLUSTER_BUILD)/6_final.v $(CLUSTER_BUILD)/6_final_slow.spef $(CLUSTER_BUILD)/6_final_fast.spef
+	@mkdir -p $(TOP_BUILD)/reports
+	@failed=0; for mode in $(FLAT_BLOCK_MODES); do for corner in $(FLAT_CORNERS); do \
+	    report=$(TOP_BUILD)/reports/flat_block_$${mode}_$${corner}; \
+	    env FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) CLUSTER_BUILD=$(CLUSTER_BUILD) THREADS=$(THREADS) \
+	        MODE=$$mode CORNER=$$corner MODE_SDC=constraints/yamuna_ic_$$mode.sdc FETCH_REFERENCE=block \
+	        REPORT=$$report.txt $(LAYOUT_RUN) scripts/flat_timing.tcl > $$report.log 2>&1 || failed=1; \
+	    grep '^FLAT TIMING' $$report.log || { tail -3 $$report.log; failed=1; }; \
+	done; done; exit $$failed
+
 # CLOCK INSERTION
 # Insertion and skew at every clock sink of both levels, one corner a session on that corner's extracted
 # wires: the partition and the top on their routed DEF, the top with the partition's views, and the top

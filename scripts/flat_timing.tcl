@@ -118,17 +118,39 @@ proc top_reference {clock} {
   return $name
 }
 
+# With FETCH_REFERENCE=block, a delay on fetch ports alone keeps the register that the rule picks over
+# every register of the block, the top's and the partitions'. This measures the budgets against a chip
+# clock balanced to that mean, which is not where sign-off counts them from.
+set fetch_reference [expr {[info exists ::env(FETCH_REFERENCE)] ? $::env(FETCH_REFERENCE) : "top"}]
+if {$fetch_reference ni {top block}} {
+  error "FETCH_REFERENCE must be top or block, not $fetch_reference"
+}
+
+proc fetch_ports_only {ports} {
+  foreach port $ports {
+    if {![string match fetch_* [get_full_name $port]]} {
+      return 0
+    }
+  }
+  return [llength $ports]
+}
+
 proc top_reference_call {call} {
   set at [lsearch -exact $call -reference_pin]
   if {$at < 0} {
     return $call
   }
   set clock [get_name [get_clocks [lindex $call [lsearch -exact $call -clock]+1]]]
+  if {$::fetch_reference eq "block" && [fetch_ports_only [lindex $call end]]} {
+    dict set ::block_references $clock [get_full_name [lindex $call $at+1]]
+    return $call
+  }
   return [lreplace $call $at+1 $at+1 [get_pins [top_reference $clock]]]
 }
 
 # CONSTRAINTS OF THE MODE
 set ::top_references {}
+set ::block_references {}
 set ::output_delays {}
 rename ::set_input_delay ::mode_input_delay
 rename ::set_output_delay ::mode_output_delay
@@ -165,17 +187,53 @@ puts $file "flat timing, mode $mode, corner $corner, [llength $partitions] parti
 dict for {clock pin} $::top_references {
   puts $file "port reference of $clock: $pin"
 }
+dict for {clock pin} $::block_references {
+  set arrival [expr {([get_property [get_pins $pin] arrival_max_rise] + [get_property [get_pins $pin] arrival_min_rise]) / 2}]
+  puts $file [format "fetch port reference of %s over every register of the block: %s, %.1f ps" $clock $pin $arrival]
+}
+if {$fetch_reference eq "block" && ![dict size $::block_references]} {
+  puts $file "no delay of mode $mode is on fetch ports alone, so every port counts from the top's reference"
+}
 close $file
 report_worst_slack -max -digits 1 >> $report
 report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
+
+# Worst slack of each partition's fetch ports, four cores a partition.
+set fetch_widths {fetch_req_valid 1 fetch_req_ready 1 fetch_req_addr 30 fetch_rsp_valid 1 fetch_rsp_ready 1
+  fetch_rsp_data 32 fetch_rsp_error 1}
+set port_sets {}
+foreach port [get_ports -quiet fetch_*] {
+  if {![regexp {^(\w+)\[(\d+)\]$} [get_full_name $port] -> bus bit] || ![dict exists $fetch_widths $bus]} {
+    error "fetch port [get_full_name $port] has no known width"
+  }
+  dict lappend port_sets "u_cluster_[expr {$bit / [dict get $fetch_widths $bus] / 4}] [get_property $port direction]" $port
+}
+proc worst {side ports delay} {
+  set paths [find_timing_paths $side $ports -path_delay $delay -sort_by_slack -group_path_count 1]
+  set slacks [lmap path $paths { get_property $path slack }]
+  expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}
+}
+set file [open $report a]
+puts $file ""
+puts $file "fetch ports by partition, worst slack in ps"
+puts $file [format "%-12s %-7s %8s %8s" partition ports setup hold]
+foreach key [lsort [dict keys $port_sets]] {
+  lassign $key partition direction
+  set side [expr {$direction eq "input" ? "-from" : "-to"}]
+  set ports [dict get $port_sets $key]
+  puts $file [format "%-12s %-7s %8s %8s" $partition ${direction}s [worst $side $ports max] [worst $side $ports min]]
+}
+puts $file ""
+close $file
 report_checks -path_delay max -format end -group_path_count 10 -digits 1 >> $report
 report_checks -path_delay min -format end -group_path_count 10 -digits 1 >> $report
 report_checks -path_delay max -group_path_count 3 -digits 1 >> $report
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
 
-puts [format "FLAT TIMING %s %s: setup %.1f, hold %.1f" $mode $corner $setup $hold]
+puts [format "FLAT TIMING %s %s, fetch ports from the %s reference: setup %.1f, hold %.1f" $mode $corner \
+  $fetch_reference $setup $hold]
 if {$setup < 0 || $hold < 0} {
   exit 1
 }
