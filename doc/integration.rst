@@ -114,12 +114,74 @@ Port budgets and their clock reference
 
 Sign-off counts each port budget of the top from one of the top's own registers, the one nearest their
 mean clock arrival, and the top's SDC files name it. The budgets hold against that reference. The
-partitions' registers are clocked later, by 26 ps on average at the slow corner and 29 ps at the fast one.
-If the chip's clock tree were balanced to the mean over every register of the block instead, flat timing of
-the final layout would read -21.3 ps of setup at the fetch inputs of ``u_cluster_0`` and -25.1 ps of hold at
-``scan_out``. Against the top's own registers flat timing reads +4.2 ps of setup and +11.1 ps of hold. The
-run record Flat timing gives both sets of figures. The partition's SDC files count its budgets from one of
-its own registers in the same way.
+partitions' registers are clocked later, by 33.4 ps on average at the slow corner and 36.3 ps at the fast
+one (run clock-insertion-2). Against the top's own registers, flat timing of the released layout reads
++10.6 ps of setup, at the fetch inputs of ``u_cluster_4``, and +9.4 ps of hold (run checks-outline-2). If
+the chip's clock tree were balanced to the mean over every register of the block instead, and the fetch
+budgets counted from there, the same fetch inputs would read -24.4 ps of setup (run flat-timing-block).
+The run record Flat timing gives both sets of figures. The partition's SDC files count its budgets from
+one of its own registers in the same way.
+
+Clock reference of the fetch ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six partitions are not clocked level with each other, so each cluster of the core array should take
+the clock reference of its fetch ports from the registers behind the partition it faces. These are the
+registers that start a path to the partition's fetch outputs (144 in each partition) or end a path from
+its fetch inputs (273), 405 in all, since 12 do both. The table gives the arrival of the rising edge of
+``clk`` at their clock pins, counted from the ``clk`` port and timed flat, with the routed netlist and
+parasitics of each partition and the derates of the functional constraints. Late arrivals carry the late
+derate (1.05) and are the ones that setup checks use, early arrivals the early derate (0.95) for hold. The
+figures come from run fetch-clock-reference (``make fetch-clock-reference``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - partition
+     - slow, late: min, mean, max (ps)
+     - slow, early
+     - fast, late
+     - fast, early
+   * - ``u_cluster_0``
+     - 725.0, 731.7, 738.8
+     - 626.3, 632.0, 637.9
+     - 409.2, 417.0, 421.3
+     - 357.7, 362.7, 366.1
+   * - ``u_cluster_1``
+     - 743.7, 750.4, 757.5
+     - 645.8, 651.5, 657.4
+     - 406.1, 413.8, 418.2
+     - 356.0, 361.1, 364.5
+   * - ``u_cluster_2``
+     - 731.9, 738.6, 745.7
+     - 633.3, 639.0, 644.9
+     - 380.0, 387.8, 392.1
+     - 332.6, 337.6, 341.0
+   * - ``u_cluster_3``
+     - 744.3, 751.0, 758.1
+     - 644.7, 650.4, 656.3
+     - 387.7, 395.4, 399.8
+     - 339.4, 344.5, 347.9
+   * - ``u_cluster_4``
+     - 710.4, 717.1, 724.2
+     - 615.2, 620.9, 626.8
+     - 391.4, 399.1, 403.4
+     - 342.5, 347.5, 350.9
+   * - ``u_cluster_5``
+     - 712.8, 719.5, 726.6
+     - 616.8, 622.5, 628.4
+     - 407.4, 415.2, 419.5
+     - 356.4, 361.5, 364.9
+
+The mean late arrival spans 33.9 ps over the six partitions at the slow corner and 29.2 ps at the fast one,
+and the order changes between the corners: ``u_cluster_3`` and ``u_cluster_1`` are the latest at the slow
+corner and ``u_cluster_0`` at the fast one, while ``u_cluster_4`` is the earliest at the slow corner and
+``u_cluster_2`` at the fast one. A cluster's reference must therefore be taken at each corner, not scaled
+from one to the other. Within a partition the fetch-port registers span 14 ps or less. Measured as the
+mean of early and late arrival, which is what a reference register stands for, they sit 15.8 to 47.7 ps
+after the mean of the top's own registers, near which sign-off's reference lies, at the slow corner
+(653.2 ps) and 20.0 to 47.2 ps after it at the fast one (342.7 ps).
 
 Outline and bumps
 -----------------

@@ -386,6 +386,28 @@ first. The partition's registers now sit 15 ps later inside the partition than b
 before, which matters only where the budgets are counted from the mean over every register (the
 weakness that runs/flat-timing.rst records).
 
+Fetch-port registers of each partition
+--------------------------------------
+
+The flat sessions of the report now also find, for each partition, the registers that start a path to
+its fetch outputs or end a path from its fetch inputs, each port assigned to a partition by its core. A
+register found outside that partition stops the report, and so does a partition with no register behind
+its fetch inputs or outputs. Run fetch-clock-reference took the two flat sessions of commit 271faa7 on
+the released layouts of 063a716, run directly with two threads each (23 and 26 s), and printed them with
+``make fetch-clock-reference``::
+
+    partition    launch capture registers late min    mean     max early min    mean     max    both
+    u_cluster_0     144     273       405    725.0   731.7   738.8     626.3   632.0   637.9   681.8
+    u_cluster_3     144     273       405    744.3   751.0   758.1     644.7   650.4   656.3   700.7
+    u_cluster_4     144     273       405    710.4   717.1   724.2     615.2   620.9   626.8   669.0
+
+The integration notes give the whole table at both corners. On this layout the partitions' registers as a
+whole average 733.0, 751.7, 739.9, 752.4, 718.4 and 720.9 ps late at the slow corner, from ``u_cluster_0``
+to ``u_cluster_5``. They are still not level, but the order is not the one of yamuna-ic-full-9 given
+above, where ``u_cluster_0`` was 50.5 and 46.6 ps ahead of ``u_cluster_2`` and ``u_cluster_3``. At the fast corner
+the order changes again (``u_cluster_0`` latest, ``u_cluster_2`` earliest), so a reference for each
+partition has to be read at each corner. The other rows of the flat report are as before.
+
 Not run or not checked
 ----------------------
 
@@ -396,3 +418,5 @@ Not run or not checked
 - In one run of the ``kit_vias`` variant the slow session of the top listed no worst setup end, and
   three reruns of the same session did not repeat it. The script now fails on an empty list.
 - ``scan_shift`` and ``func_hpu_off`` were not reported, nor the typical corner.
+- The fetch-port grouping has no fault case of its own. Its stops on a register outside the partition and
+  on an empty group were not seen to fire.

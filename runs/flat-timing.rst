@@ -75,3 +75,85 @@ The fetch ports' budgets hold against the top's own registers. Should the chip's
 the mean over every register of the block instead, the fetch inputs and the scan outputs would miss by
 the figures of the first row for top-route-9. The integration notes say which register the budgets count
 from.
+
+Fetch budgets from the mean over every register
+-----------------------------------------------
+
+On the released layouts (yamuna-ic-outline-2, 063a716) the fetch budgets were measured again against the
+mean over every register of the block, the top's 8,651 and the partitions' 66,588 (run
+flat-timing-block). ``FETCH_REFERENCE=block`` keeps, for a delay on fetch ports alone, the register that
+the reference rule picks over all of them. Every other port still counts from the top's reference, and the
+output delays are corrected as before. The functional modes were timed both ways at commit 44fbd53, in
+sessions of two threads, two at a time, about 30 s each. ``func_hpu_off`` gives the same figures as
+``func``. ``scan_shift`` was not timed again, since its delays hold the fetch ports together with other
+ports and the setting leaves them unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - flat timing, ``func``
+     - top's own registers (sign-off)
+     - every register of the block
+     - change
+   * - reference, mean of early and late arrival, slow
+     - 653.2 ps (mean of the top's registers)
+     - 682.7 ps, a fetch unit register of ``u_cluster_0``
+     - 29.5 ps later
+   * - the same, fast
+     - 342.7 ps
+     - 374.9 ps, in ``u_cluster_4``
+     - 32.2 ps later
+   * - setup, slow
+     - +10.6 ps, fetch inputs of ``u_cluster_4``
+     - -24.4 ps, the same (TNS -4,304.8 ps)
+     - -35.0 ps
+   * - hold, fast
+     - +9.4 ps, an AXI4-Lite register
+     - +9.4 ps, the same
+     - none
+   * - fetch ports alone, hold, fast
+     - +14.5 ps, inputs of ``u_cluster_0``
+     - +24.5 ps, outputs of ``u_cluster_2``
+     - +10.0 ps
+
+Worst setup of each partition's fetch inputs at the slow corner, from the table that each report now
+holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - reference
+     - ``u_cluster_0``
+     - ``u_cluster_1``
+     - ``u_cluster_2``
+     - ``u_cluster_3``
+     - ``u_cluster_4``
+     - ``u_cluster_5``
+   * - top's own registers
+     - +21.6
+     - +40.7
+     - +27.1
+     - +39.4
+     - +10.6
+     - +11.2
+   * - every register of the block
+     - -13.5
+     - +5.6
+     - -8.0
+     - +4.3
+     - -24.4
+     - -23.9
+
+Against the mean over every register, the fetch inputs of four partitions miss setup, worst at
+``fetch_rsp_ready[19]`` into ``u_cluster_4``, where the input delay counts from the reference's late arrival
+of 733.6 ps and the capturing register's early arrival is 617.2 ps. The setup of the fetch outputs rises by 43 to 59 ps, and by 95.8 ps in
+``u_cluster_0``, because the block's reference register stands in ``u_cluster_0`` and the timer returns
+60.7 ps of pessimism on the clock path that it shares with the launching registers there. The figure
+against the top's registers is the one that sign-off counts, and it holds. The other figure applies only
+if the chip balances its clock to the mean over every register, and the integration notes give the
+arrival at each partition's fetch-port registers for a reference of each partition instead.
+
+The scan outputs and other ports were left on the top's reference in this run, so the -25.1 ps of hold
+at ``scan_out[0]`` that top-route-9 read with every port on the block's mean was not measured again.

@@ -507,6 +507,24 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - passed in 16 min 41 s
+   * - fetch-clock-reference (clock-insertion)
+     - 271faa7
+     - clock arrival at each partition's fetch-port registers, flat, on the layouts of yamuna-ic-outline-2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 405 registers a partition; mean late arrival 717.1 to 751.0 ps (slow), 387.8 to 417.0 ps (fast)
+   * - flat-timing-block (flat-timing)
+     - 44fbd53
+     - flat timing of the functional modes with the fetch budgets from the mean over every register
+     - -24.4 (flat, fetch inputs of ``u_cluster_4``); +10.6 from the top's reference
+     - -4,304.8
+     - +9.4 (flat, unchanged)
+     - n/a
+     - n/a
+     - reference register 682.7 ps (mean of early and late, slow) against the top's 653.2 ps
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
