@@ -82,7 +82,8 @@ Integration should time the views in the same way.
 
 - The top's view has ``clk`` as its only clock pin, and relates the AXI4-Lite pins to it. The master's
   clock ``axi_clk_out`` rises on every second ``clk`` edge, so an AXI4-Lite transfer has two ``clk``
-  cycles, and its budgets count from ``axi_clk_out``, whose latency the view does not give:
+  cycles, and its budgets count from ``axi_clk_out``, whose latency the view does not give (the routed
+  netlist of yamuna-ic-outline-2 in the sessions of the timing view check):
 
   .. list-table::
      :header-rows: 1
@@ -92,19 +93,21 @@ Integration should time the views in the same way.
        - slow
        - fast
      * - late
-       - 723.4 ps
-       - 365.9 ps
+       - 750.2 ps
+       - 385.9 ps
      * - early
-       - 632.8 ps
-       - 321.3 ps
+       - 657.2 ps
+       - 339.2 ps
      * - credit for the clock path shared with the AXI4-Lite registers
-       - 76.0 ps
-       - 37.7 ps
+       - 76.9 ps
+       - 38.5 ps
 
   ``constraints/yamuna_ic_abstract.sdc`` writes this context out. The view cannot credit the clock path
   that ``axi_clk_out`` shares with the registers behind the AXI4-Lite ports, so against the view those
-  ports are pessimistic by the credit in the table. The AXI4-Lite outputs then read -9.8 ps of hold at the
-  fast corner, where the routed netlist with the credit reads +27.9 ps.
+  ports are pessimistic by the credit in the table. The AXI4-Lite outputs then read -13.7 ps of hold at the
+  fast corner, where the routed netlist with the credit reads +24.9 ps. A copy of the view with arcs from
+  ``clk`` to ``axi_clk_out`` carries the latency, but not the credit (run record Timing views against the
+  routed netlists, section Forwarded clock in the top's view).
 - ``rst_n``, ``rst_axi_n`` and ``hpu_power_ok`` are asynchronous. Their bound to the first synchronizer
   stage is met inside the block, and the view's arcs on them must not be used.
 - ``scan_in`` carries no data in functional mode.

@@ -525,6 +525,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - n/a
      - n/a
      - reference register 682.7 ps (mean of early and late, slow) against the top's 653.2 ps
+   * - forwarded-clock-view (abstract-check)
+     - 7db2e68
+     - the top's view with arcs from ``clk`` to ``axi_clk_out``, on the layouts of yamuna-ic-outline-2
+     - n/a
+     - n/a
+     - AXI4-Lite outputs -10.5 (slow), -14.0 (fast), against the view
+     - n/a
+     - n/a
+     - latency carried within 1.1 ps of the netlist; no common-path credit, same figures with it and without
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
