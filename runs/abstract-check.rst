@@ -173,8 +173,8 @@ common-path credit. The forwarded clock's arc and the arcs to the AXI4-Lite outp
 So the view can carry the forwarded clock in a form that OpenSTA reads, and an integrator could then time
 the AXI4-Lite ports without a latency constant. The credit stays lost, and the copy reads 0.3 to 1.1 ps
 less hold than the constant. The hand-off views were left as they are. The run, forwarded-clock-view at
-commit 7db2e68, is ``make forwarded-clock-view`` (14 s for both corners), which writes the model, the copies and the
-timing into ``build/yamuna_ic/forwarded``. Lines of ``timing_fast.txt``::
+commit 7db2e68, is ``make forwarded-clock-view`` (14 s for both corners), which writes the model, the
+copies and the timing into ``build/yamuna_ic/forwarded``. Lines of ``timing_fast.txt``::
 
     axi_clk_out at the view's pin, fast corner: rise 386.2 late, 339.1 early; fall 391.2 late, 339.6 early
     with common-path credit  input axi setup   565.4 hold    48.2, output axi setup   724.4 hold   -14.0
