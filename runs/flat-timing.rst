@@ -147,9 +147,9 @@ holds:
      - -23.9
 
 Against the mean over every register, the fetch inputs of four partitions miss setup, worst at
-``fetch_rsp_ready[19]`` into ``u_cluster_4``, where the input delay counts from the reference's late arrival
-of 733.6 ps and the capturing register's early arrival is 617.2 ps. The setup of the fetch outputs rises by 43 to 59 ps, and by 95.8 ps in
-``u_cluster_0``, because the block's reference register stands in ``u_cluster_0`` and the timer returns
+``fetch_rsp_ready[19]`` into ``u_cluster_4``, where the input delay counts from the reference's late
+arrival of 733.6 ps and the capturing register's early arrival is 617.2 ps. The setup of the fetch
+outputs rises by 43 to 59 ps, and by 95.8 ps in ``u_cluster_0``, because the block's reference register stands in ``u_cluster_0`` and the timer returns
 60.7 ps of pessimism on the clock path that it shares with the launching registers there. The figure
 against the top's registers is the one that sign-off counts, and it holds. The other figure applies only
 if the chip balances its clock to the mean over every register, and the integration notes give the

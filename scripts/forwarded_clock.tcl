@@ -44,9 +44,11 @@ source /opt/signoff/sdc.tcl
 read_sdc $::env(CONTEXT_SDC)
 set_propagated_clock [all_clocks]
 
+# The forwarded clock falls on the clk edge after the one that raises it, 833 ps later.
 set file [open $out/timing_$corner.txt w]
 set pin [get_pins u_block/axi_clk_out]
-puts $file [format "axi_clk_out at the view's pin, %s corner: rise %.1f late, %.1f early; fall %.1f late, %.1f early" \
+puts $file [format "axi_clk_out at the view's pin, %s corner: rise %.1f late, %.1f early; fall %.1f late,\
+  %.1f early" \
   $corner [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
   [expr {[get_property $pin arrival_max_fall] - 833}] [expr {[get_property $pin arrival_min_fall] - 833}]]
 
