@@ -184,7 +184,8 @@ fetch-clock-reference: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_BUILD)/yamuna_i
 	@for report in $^; do head -1 $$report; sed -n '/fetch-port registers/,/^$$/p' $$report; done | \
 	    tee $(CLOCK_BUILD)/fetch_clock_reference.txt
 
-# The report must refuse the partition's parasitics for the top, and constraints whose clock reaches no sink.
+# The report must refuse the partition's parasitics for the top, constraints whose clock reaches no sink, and a
+# top netlist whose fetch_req_ready[2] and [6] buffers take each other's partition output.
 CLOCK_FAULT_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_COMMON=flow/common THREADS=$(CLOCK_THREADS) VIEW=layout CORNER=slow \
     CLUSTER_LEF=$(TOP_CLUSTER_LEF) CLUSTER_LIB=$(TOP_CLUSTER_LIB) CLUSTER_FAST_LIB=$(TOP_CLUSTER_FAST_LIB) \
     REPORT=$(CLOCK_BUILD)/fault.txt PATHS_REPORT=$(CLOCK_BUILD)/fault_paths.txt
@@ -202,11 +203,18 @@ define clock_fault
 	fi
 endef
 
-clock-report-fault: $(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def
+clock-report-fault: $(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(CLUSTER_BUILD)/6_final.v
 	$(call clock_fault,partition_parasitics_at_top,LEVEL=yamuna_ic BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) \
 	    SPEF=$(CLUSTER_BUILD)/6_final_slow.spef,drivers with loads have no parasitics)
 	$(call clock_fault,clock_without_sinks,LEVEL=cluster BUILD_DIR=$(CLUSTER_BUILD) \
 	    SDC_FILE=tests/cases/clock_report_no_sinks.sdc SPEF=$(CLUSTER_BUILD)/6_final_slow.spef,no clock sinks)
+	@mkdir -p $(CLOCK_BUILD)/fault_fetch
+	@ln -sfn $(abspath $(TOP_BUILD)/lib) $(CLOCK_BUILD)/fault_fetch/lib
+	@perl -0pe 's/(u_fetch_out_buffer_0\.g_bit\[2\]\.u_buffer\s+\(\.A\()(\w+)(\).*?u_fetch_out_buffer_1\.g_bit\[2\]\.u_buffer\s+\(\.A\()(\w+)\)/$$1$$4$$3$$2)/s' \
+	    $(TOP_BUILD)/6_final.v > $(CLOCK_BUILD)/fault_fetch/6_final.v
+	$(call clock_fault,fetch_port_of_another_partition,LEVEL=yamuna_ic VIEW=flat BUILD_DIR=$(CLOCK_BUILD)/fault_fetch \
+	    SDC_FILE=$(TOP_SDC) SPEF=$(TOP_BUILD)/6_final_slow.spef CLUSTER_BUILD=$(CLUSTER_BUILD) \
+	    CLUSTER_SPEF=$(CLUSTER_BUILD)/6_final_slow.spef,fetch ports of u_cluster_0 reach register u_cluster_1)
 
 # SIGN-OFF
 # Rebuilds both levels to GDS, runs the sign-off command on each, one at a time, and the project's own

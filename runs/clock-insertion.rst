@@ -408,6 +408,12 @@ above, where ``u_cluster_0`` was 50.5 and 46.6 ps ahead of ``u_cluster_2`` and `
 the order changes again (``u_cluster_0`` latest, ``u_cluster_2`` earliest), so a reference for each
 partition has to be read at each corner. The other rows of the flat report are as before.
 
+``make clock-report-fault`` now also gives the flat session a copy of the top netlist in which the
+buffers of ``fetch_req_ready[2]`` and ``fetch_req_ready[6]`` take each other's partition output, and the
+report stops on it::
+
+    FAULT PASS the clock report failed on fetch_port_of_another_partition: fetch ports of u_cluster_0 reach register u_cluster_1/g_unit[2].u_fetch_unit.queued_valid$_DFFE_PP_
+
 Not run or not checked
 ----------------------
 
@@ -418,5 +424,4 @@ Not run or not checked
 - In one run of the ``kit_vias`` variant the slow session of the top listed no worst setup end, and
   three reruns of the same session did not repeat it. The script now fails on an empty list.
 - ``scan_shift`` and ``func_hpu_off`` were not reported, nor the typical corner.
-- The fetch-port grouping has no fault case of its own. Its stops on a register outside the partition and
-  on an empty group were not seen to fire.
+- The grouping's stop on a partition with no register behind its fetch ports was not seen to fire.
