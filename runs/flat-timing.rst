@@ -84,7 +84,8 @@ mean over every register of the block, the top's 8,651 and the partitions' 66,58
 flat-timing-block). ``FETCH_REFERENCE=block`` keeps, for a delay on fetch ports alone, the register that
 the reference rule picks over all of them. Every other port still counts from the top's reference, and the
 output delays are corrected as before. The functional modes were timed both ways at commit 44fbd53, in
-sessions of two threads, two at a time, about 30 s each. ``func_hpu_off`` gives the same figures as
+sessions of two threads, two at a time, about 30 s each. ``make flat-timing-block`` gave the same figures
+again with four threads in 73 s, and failed on the negative setup. ``func_hpu_off`` gives the same figures as
 ``func``. ``scan_shift`` was not timed again, since its delays hold the fetch ports together with other
 ports and the setting leaves them unchanged.
 
