@@ -134,7 +134,8 @@ registers that start a path to the partition's fetch outputs (144 in each partit
 its fetch inputs (273), 405 in all, since 12 do both. The table gives the arrival of the rising edge of
 ``clk`` at their clock pins, counted from the ``clk`` port and timed flat, with the routed netlist and
 parasitics of each partition and the derates of the functional constraints. Late arrivals carry the late
-derate (1.05) and are the ones that setup checks use, early arrivals the early derate (0.95) for hold. The
+derate (1.05) and early arrivals the early one (0.95). A setup check takes the late arrival at the
+launching register and the early one at the capturing register, and a hold check the other way round. The
 figures come from run fetch-clock-reference (``make fetch-clock-reference``).
 
 .. list-table::
