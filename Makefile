@@ -113,6 +113,23 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 flat-timing:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(FLAT_STAMPS)
 
+# The functional modes again, with the fetch-port budgets counted from the register nearest the mean over
+# every register of the block rather than over the top's own. Every case runs each time, its report goes
+# beside the others, and the target fails where a slack is negative.
+FLAT_BLOCK_MODES := func func_hpu_off
+
+.PHONY: flat-timing-block
+flat-timing-block: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef \
+    $(CLUSTER_BUILD)/6_final.v $(CLUSTER_BUILD)/6_final_slow.spef $(CLUSTER_BUILD)/6_final_fast.spef
+	@mkdir -p $(TOP_BUILD)/reports
+	@failed=0; for mode in $(FLAT_BLOCK_MODES); do for corner in $(FLAT_CORNERS); do \
+	    report=$(TOP_BUILD)/reports/flat_block_$${mode}_$${corner}; \
+	    env FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) CLUSTER_BUILD=$(CLUSTER_BUILD) THREADS=$(THREADS) \
+	        MODE=$$mode CORNER=$$corner MODE_SDC=constraints/yamuna_ic_$$mode.sdc FETCH_REFERENCE=block \
+	        REPORT=$$report.txt $(LAYOUT_RUN) scripts/flat_timing.tcl > $$report.log 2>&1 || failed=1; \
+	    grep '^FLAT TIMING' $$report.log || { tail -3 $$report.log; failed=1; }; \
+	done; done; exit $$failed
+
 # CLOCK INSERTION
 # Insertion and skew at every clock sink of both levels, one corner a session on that corner's extracted
 # wires: the partition and the top on their routed DEF, the top with the partition's views, and the top
@@ -159,11 +176,17 @@ $(foreach corner,$(CLOCK_CORNERS), \
 
 CLOCK_TABLES = $(foreach case,$(CLOCK_CASES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_BUILD)/$(case)_$(corner)$(1).txt))
 
-.PHONY: clock-report clock-report-fault
+.PHONY: clock-report clock-report-fault fetch-clock-reference
 clock-report: $(call CLOCK_TABLES,)
 	@cat $^ | tee $(CLOCK_BUILD)/clock_report.txt
 
-# The report must refuse the partition's parasitics for the top, and constraints whose clock reaches no sink.
+# The fetch-port registers of each partition, from the flat sessions alone
+fetch-clock-reference: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_BUILD)/yamuna_ic_flat_$(corner).txt)
+	@for report in $^; do head -1 $$report; sed -n '/fetch-port registers/,/^$$/p' $$report; done | \
+	    tee $(CLOCK_BUILD)/fetch_clock_reference.txt
+
+# The report must refuse the partition's parasitics for the top, constraints whose clock reaches no sink, and a
+# top netlist whose fetch_req_ready[2] and [6] buffers take each other's partition output.
 CLOCK_FAULT_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_COMMON=flow/common THREADS=$(CLOCK_THREADS) VIEW=layout CORNER=slow \
     CLUSTER_LEF=$(TOP_CLUSTER_LEF) CLUSTER_LIB=$(TOP_CLUSTER_LIB) CLUSTER_FAST_LIB=$(TOP_CLUSTER_FAST_LIB) \
     REPORT=$(CLOCK_BUILD)/fault.txt PATHS_REPORT=$(CLOCK_BUILD)/fault_paths.txt
@@ -181,11 +204,18 @@ define clock_fault
 	fi
 endef
 
-clock-report-fault: $(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def
+clock-report-fault: $(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(CLUSTER_BUILD)/6_final.v
 	$(call clock_fault,partition_parasitics_at_top,LEVEL=yamuna_ic BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) \
 	    SPEF=$(CLUSTER_BUILD)/6_final_slow.spef,drivers with loads have no parasitics)
 	$(call clock_fault,clock_without_sinks,LEVEL=cluster BUILD_DIR=$(CLUSTER_BUILD) \
 	    SDC_FILE=tests/cases/clock_report_no_sinks.sdc SPEF=$(CLUSTER_BUILD)/6_final_slow.spef,no clock sinks)
+	@mkdir -p $(CLOCK_BUILD)/fault_fetch
+	@ln -sfn $(abspath $(TOP_BUILD)/lib) $(CLOCK_BUILD)/fault_fetch/lib
+	@perl -0pe 's/(u_fetch_out_buffer_0\.g_bit\[2\]\.u_buffer\s+\(\.A\()(\w+)(\).*?u_fetch_out_buffer_1\.g_bit\[2\]\.u_buffer\s+\(\.A\()(\w+)\)/$$1$$4$$3$$2)/s' \
+	    $(TOP_BUILD)/6_final.v > $(CLOCK_BUILD)/fault_fetch/6_final.v
+	$(call clock_fault,fetch_port_of_another_partition,LEVEL=yamuna_ic VIEW=flat BUILD_DIR=$(CLOCK_BUILD)/fault_fetch \
+	    SDC_FILE=$(TOP_SDC) SPEF=$(TOP_BUILD)/6_final_slow.spef CLUSTER_BUILD=$(CLUSTER_BUILD) \
+	    CLUSTER_SPEF=$(CLUSTER_BUILD)/6_final_slow.spef,fetch ports of u_cluster_0 reach register u_cluster_1)
 
 # SIGN-OFF
 # Rebuilds both levels to GDS, runs the sign-off command on each, one at a time, and the project's own
