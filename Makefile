@@ -21,12 +21,15 @@ CLUSTER_NETLIST_LIBS = $(wildcard $(CLUSTER_BUILD)/lib/asap7sc7p5t_*_SS_*.lib) \
     $(CLUSTER_BUILD)/lib/fakeram_256x128.lib $(CLUSTER_BUILD)/lib/fakeram_32x46.lib
 TOP_NETLIST_LIBS = $(wildcard $(TOP_BUILD)/lib/asap7sc7p5t_*_SS_*.lib) $(TOP_BUILD)/lib/cluster.lib
 
-.PHONY: cluster-final-equivalence yamuna_ic-final-equivalence
+.PHONY: cluster-final-equivalence yamuna_ic-final-equivalence yamuna_ic_eco1-final-equivalence
 cluster-final-equivalence: $(CLUSTER_BUILD)/6_final.v
 	$(call equivalence_check,$(CLUSTER_BUILD)/final,cluster,$(CLUSTER_NETLIST_LIBS),$(CLUSTER_RTL),$<,$(CLUSTER_BUILD)/1_synth_stages,clk,scan_en: 0,scan_out)
 
 yamuna_ic-final-equivalence: $(TOP_BUILD)/6_final.v
 	$(call equivalence_check,$(TOP_BUILD)/final,yamuna_ic,$(TOP_NETLIST_LIBS),$(TOP_OWN_RTL),$<,$(TOP_BUILD)/1_synth_stages,clk,scan_en: 0$(comma) test_mode: 0,scan_out)
+
+yamuna_ic_eco1-final-equivalence: $(ECO1_BUILD)/6_final.v
+	$(call equivalence_check,$(ECO1_BUILD)/final,yamuna_ic,$(TOP_NETLIST_LIBS),$(TOP_OWN_RTL),$<,$(TOP_BUILD)/1_synth_stages,clk,scan_en: 0$(comma) test_mode: 0,scan_out)
 
 # SCAN SHIFT SIMULATION
 # Test mode and the scan enable held high, a random pattern is shifted through every chain of the routed
@@ -87,22 +90,23 @@ scan-sim-fault: $(CHECKS_BUILD)/cells/copied
 	$(call scan_fault,$(SCAN_BUILD)/yamuna_ic_fault,yamuna_ic_scan_tb,$(SCAN_BUILD)/yamuna_ic_fault/yamuna_ic.v $(SCAN_CLUSTER_NETLIST),$(SCAN_TOP_ARGS))
 
 # FLAT TIMING
-# The top is timed with the partition's routed netlist and parasitics in each of its instances, in every mode
-# of the top at the slow and fast corners. A failing case keeps its report but leaves no stamp, so that it
-# runs again next time.
+# The top as handed over, after its ECO, is timed with the partition's routed netlist and parasitics in each
+# of its instances, in every mode of the top at the slow and fast corners. A failing case keeps its report
+# but leaves no stamp, so that it runs again next time.
 FLAT_MODES := func func_hpu_off scan_shift
 FLAT_CORNERS := slow fast
-FLAT_STAMPS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(TOP_BUILD)/reports/flat_$(mode)_$(corner).pass))
+FLAT_TOP_BUILD := $(ECO1_BUILD)
+FLAT_STAMPS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_BUILD)/reports/flat_$(mode)_$(corner).pass))
 
 define flat_case
-$(TOP_BUILD)/reports/flat_$(1)_$(2).pass: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final_$(2).spef $(TOP_BUILD)/lib/copied \
+$(FLAT_TOP_BUILD)/reports/flat_$(1)_$(2).pass: $(FLAT_TOP_BUILD)/6_final.v $(FLAT_TOP_BUILD)/6_final_$(2).spef $(FLAT_TOP_BUILD)/lib/copied \
     $(CLUSTER_BUILD)/6_final.v $(CLUSTER_BUILD)/6_final_$(2).spef $(CLUSTER_BUILD)/lib/copied \
     constraints/yamuna_ic_func.sdc constraints/yamuna_ic_$(1).sdc scripts/flat_timing.tcl flow/yamuna_ic/corners.tcl
 	@mkdir -p $$(@D)
-	@rm -f $$@ $(TOP_BUILD)/reports/flat_$(1)_$(2).txt
-	$$(call top_stage,8_flat_$(1)_$(2),env FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) CLUSTER_BUILD=$(CLUSTER_BUILD) \
+	@rm -f $$@ $(FLAT_TOP_BUILD)/reports/flat_$(1)_$(2).txt
+	$$(call eco1_stage,8_flat_$(1)_$(2),env FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(FLAT_TOP_BUILD) CLUSTER_BUILD=$(CLUSTER_BUILD) \
 	    THREADS=$(THREADS) MODE=$(1) CORNER=$(2) MODE_SDC=constraints/yamuna_ic_$(1).sdc \
-	    REPORT=$(TOP_BUILD)/reports/flat_$(1)_$(2).txt $(LAYOUT_RUN) scripts/flat_timing.tcl)
+	    REPORT=$(FLAT_TOP_BUILD)/reports/flat_$(1)_$(2).txt $(LAYOUT_RUN) scripts/flat_timing.tcl)
 	@touch $$@
 endef
 
@@ -119,12 +123,12 @@ flat-timing:
 FLAT_BLOCK_MODES := func func_hpu_off
 
 .PHONY: flat-timing-block
-flat-timing-block: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef \
+flat-timing-block: $(FLAT_TOP_BUILD)/6_final.v $(FLAT_TOP_BUILD)/6_final_slow.spef $(FLAT_TOP_BUILD)/6_final_fast.spef \
     $(CLUSTER_BUILD)/6_final.v $(CLUSTER_BUILD)/6_final_slow.spef $(CLUSTER_BUILD)/6_final_fast.spef
-	@mkdir -p $(TOP_BUILD)/reports
+	@mkdir -p $(FLAT_TOP_BUILD)/reports
 	@failed=0; for mode in $(FLAT_BLOCK_MODES); do for corner in $(FLAT_CORNERS); do \
-	    report=$(TOP_BUILD)/reports/flat_block_$${mode}_$${corner}; \
-	    env FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) CLUSTER_BUILD=$(CLUSTER_BUILD) THREADS=$(THREADS) \
+	    report=$(FLAT_TOP_BUILD)/reports/flat_block_$${mode}_$${corner}; \
+	    env FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(FLAT_TOP_BUILD) CLUSTER_BUILD=$(CLUSTER_BUILD) THREADS=$(THREADS) \
 	        MODE=$$mode CORNER=$$corner MODE_SDC=constraints/yamuna_ic_$$mode.sdc FETCH_REFERENCE=block \
 	        REPORT=$$report.txt $(LAYOUT_RUN) scripts/flat_timing.tcl > $$report.log 2>&1 || failed=1; \
 	    grep '^FLAT TIMING' $$report.log || { tail -3 $$report.log; failed=1; }; \
@@ -218,18 +222,21 @@ clock-report-fault: $(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def $(TOP_
 	    CLUSTER_SPEF=$(CLUSTER_BUILD)/6_final_slow.spef,fetch ports of u_cluster_0 reach register u_cluster_1)
 
 # SIGN-OFF
-# Rebuilds both levels to GDS, runs the sign-off command on each, one at a time, and the project's own
-# checks. Run it as make -k signoff, so that every failure shows. Only SIGNOFF PASS at both levels passes
-# here: an open item that signoff/pending lists still fails this target.
-.PHONY: signoff signoff-cluster signoff-yamuna_ic
-signoff: CHECK_TOP_NETLIST = $(TOP_BUILD)/6_final.v
-signoff: CHECK_VT_DESIGNS = $(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def
-signoff: signoff-cluster signoff-yamuna_ic flat-timing scan-sim checks
+# Rebuilds both levels to GDS and the top's ECO, runs the sign-off command on the partition, the released
+# top and the ECO, one at a time, and the project's own checks on the top as handed over. Run it as
+# make -k signoff, so that every failure shows. Only SIGNOFF PASS at every level passes here: an open item
+# that signoff/pending lists still fails this target.
+.PHONY: signoff signoff-cluster signoff-yamuna_ic signoff-yamuna_ic_eco1
+signoff: CHECK_TOP_NETLIST = $(ECO1_BUILD)/6_final.v
+signoff: SCAN_TOP_NETLIST = $(ECO1_BUILD)/6_final.v
+signoff: CHECK_VT_DESIGNS = $(ECO1_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def
+signoff: signoff-cluster signoff-yamuna_ic signoff-yamuna_ic_eco1 flat-timing scan-sim checks \
+    yamuna_ic_eco1-axi-report abstract-check power-intent-check
 
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 
-signoff-cluster signoff-yamuna_ic: signoff-%: %
+signoff-cluster signoff-yamuna_ic signoff-yamuna_ic_eco1: signoff-%: %
 	@mkdir -p build/signoff
 	set -o pipefail; $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$* | tee build/signoff/$*.log
 	tail -1 build/signoff/$*.log | grep -q 'SIGNOFF PASS'
@@ -273,15 +280,22 @@ ci-cluster: cluster cluster-final-equivalence
 
 ci-yamuna_ic: yamuna_ic
 	$(MAKE) yamuna_ic-final-equivalence
-	$(MAKE) check-clamps CHECK_TOP_NETLIST=$(TOP_BUILD)/6_final.v
-	$(MAKE) power-intent-check abstract-check
-	$(MAKE) check-vt CHECK_VT_DESIGNS="$(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def"
 	python3 scripts/check_flow_results.py --level yamuna_ic \
 	    --timing $(TOP_BUILD)/reports/4_repair_timing.txt $(TOP_BUILD)/reports/6_eco_slow_timing.txt \
 	    $(TOP_BUILD)/reports/6_final_timing.txt \
 	    --drc $(TOP_BUILD)/reports/6_route_drc.rpt $(TOP_BUILD)/reports/6_eco_slow_drc.rpt \
 	    $(TOP_BUILD)/reports/6_final_drc.rpt
-	$(MAKE) scan-sim power-off-sim reset-sim-random
+	$(MAKE) yamuna_ic_eco1
+	$(MAKE) yamuna_ic_eco1-final-equivalence
+	python3 scripts/check_flow_results.py --level yamuna_ic_eco1 \
+	    --timing $(ECO1_BUILD)/reports/axi_outputs_slow.txt $(ECO1_BUILD)/reports/axi_outputs_fast.txt \
+	    --drc $(ECO1_BUILD)/reports/6_eco1_drc.rpt
+	$(SIGNOFF) run signoff/yamuna_ic_eco1.toml --only lock,frozen -j $(THREADS) --out build/signoff/yamuna_ic_eco1.frozen
+	$(MAKE) check-clamps CHECK_TOP_NETLIST=$(ECO1_BUILD)/6_final.v
+	$(MAKE) power-intent-check abstract-check
+	$(MAKE) check-vt CHECK_VT_DESIGNS="$(ECO1_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def"
+	$(MAKE) scan-sim power-off-sim reset-sim-random SCAN_TOP_NETLIST=$(ECO1_BUILD)/6_final.v \
+	    CHECK_TOP_NETLIST=$(ECO1_BUILD)/6_final.v
 	$(call listed_miss,yamuna_ic_flat_timing,$(MAKE) flat-timing)
 	$(SIGNOFF) run signoff/yamuna_ic.toml --early $(TOP_BUILD)/4_repair.def -j $(THREADS) --out build/signoff/yamuna_ic.early
 

@@ -162,26 +162,26 @@ abstract-check:
 	    $(foreach level,$(HANDOFF_LEVELS),$(LEVEL_BUILD_$(level))/reports/abstract_check.txt)
 
 # FORWARDED CLOCK IN THE TOP'S VIEW
-# A copy of each corner's view takes the arcs from clk to axi_clk_out of a model written without generated
+# A copy of each corner's hand-off view takes the arcs from clk to axi_clk_out of a model written without generated
 # clocks, and is timed in the wrapper with the forwarded clock generated on the view's pin. This only
 # reports, and checks nothing: the hand-off views stay as they are.
-FORWARDED_BUILD := $(TOP_BUILD)/forwarded
+FORWARDED_BUILD := $(LEVEL_BUILD_yamuna_ic)/forwarded
 FORWARDED_ENV = $(TOP_ENV) THREADS=$(ABSTRACT_THREADS) OUT_DIR=$(FORWARDED_BUILD)
 
 .PHONY: forwarded-clock-view
 forwarded-clock-view:
-	$(call require,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/yamuna_ic_views.sdc $(TOP_BUILD)/yamuna_ic.lef \
-	    $(TOP_BUILD)/abstract/yamuna_ic_wrapper.v $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_BUILD)/yamuna_ic_$(corner).lib \
-	    $(TOP_BUILD)/6_final_$(corner).spef))
+	$(call require,$(LEVEL_BUILD_yamuna_ic)/6_final.odb $(LEVEL_BUILD_yamuna_ic)/yamuna_ic_views.sdc $(LEVEL_BUILD_yamuna_ic)/yamuna_ic.lef \
+	    $(LEVEL_BUILD_yamuna_ic)/abstract/yamuna_ic_wrapper.v $(foreach corner,$(ABSTRACT_CORNERS),$(LEVEL_BUILD_yamuna_ic)/yamuna_ic_$(corner).lib \
+	    $(LEVEL_BUILD_yamuna_ic)/6_final_$(corner).spef))
 	@mkdir -p $(FORWARDED_BUILD)
 	@for corner in $(ABSTRACT_CORNERS); do \
-	    env $(FORWARDED_ENV) CORNER=$$corner STEP=model VIEW_SDC=$(TOP_BUILD)/yamuna_ic_views.sdc \
+	    env $(FORWARDED_ENV) CORNER=$$corner STEP=model VIEW_SDC=$(LEVEL_BUILD_yamuna_ic)/yamuna_ic_views.sdc \
 	        $(LAYOUT_RUN) scripts/forwarded_clock.tcl > $(FORWARDED_BUILD)/model_$$corner.log 2>&1 || \
 	        { tail -3 $(FORWARDED_BUILD)/model_$$corner.log; exit 1; }; \
-	    python3 scripts/forwarded_clock_arc.py $(TOP_BUILD)/yamuna_ic_$$corner.lib \
+	    python3 scripts/forwarded_clock_arc.py $(LEVEL_BUILD_yamuna_ic)/yamuna_ic_$$corner.lib \
 	        $(FORWARDED_BUILD)/no_generated_clocks_$$corner.lib $(FORWARDED_BUILD)/yamuna_ic_$$corner.lib || exit 1; \
 	    env $(FORWARDED_ENV) CORNER=$$corner STEP=timing LIBERTY=$(FORWARDED_BUILD)/yamuna_ic_$$corner.lib \
-	        ABSTRACT_LEF=$(TOP_BUILD)/yamuna_ic.lef WRAPPER=$(TOP_BUILD)/abstract/yamuna_ic_wrapper.v \
+	        ABSTRACT_LEF=$(LEVEL_BUILD_yamuna_ic)/yamuna_ic.lef WRAPPER=$(LEVEL_BUILD_yamuna_ic)/abstract/yamuna_ic_wrapper.v \
 	        CONTEXT_SDC=constraints/yamuna_ic_abstract_forwarded.sdc $(LAYOUT_RUN) scripts/forwarded_clock.tcl \
 	        > $(FORWARDED_BUILD)/timing_$$corner.log 2>&1 || { tail -3 $(FORWARDED_BUILD)/timing_$$corner.log; exit 1; }; \
 	    head -3 $(FORWARDED_BUILD)/timing_$$corner.txt; \
