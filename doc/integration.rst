@@ -13,7 +13,13 @@ Hand-off views
 its own, ``build/handoff/cluster`` and ``build/handoff/yamuna_ic``. A level is copied only once its final
 layout has passed the UPF check and its timing views the check against the routed netlist (see Using the
 timing views below). Each folder holds a generated ``MANIFEST.tsv``, which lists every file with its
-corner or mode, its SHA-256, the stage run that wrote it and the commit whose sources built it.
+corner or mode, its SHA-256, the stage run that wrote it and the commit whose sources built it. Two
+builds of one commit give the same manifest.
+
+The top is handed over as ECO 1 left it (``build/yamuna_ic_eco1``): the released routed top with delay
+cells on its AXI4-Lite output paths, which give those outputs hold margin against the top's own timing
+view (see Using the timing views below). Every view of the top comes from that database. The partition is
+handed over as released.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +82,7 @@ The views were checked against the routed netlists in one context (run abstract-
 in a wrapper that drives its pins straight, ``clk`` is ideal at the view's pin, and the port budgets of the
 level's functional constraints count from that ``clk`` edge, since a view has no register to count from.
 In that context the worst setup and hold slack of every port group at the slow and fast corners agrees
-with the routed netlist within 2.0 ps (1.2 ps at most on the layouts of run yamuna-ic-outline-2, whose
+with the routed netlist within 2.0 ps (1.3 ps at most on the hand-off layouts, run eco1-axi-hold, whose
 least sign-off setup slack is +13.0 ps).
 Integration should time the views in the same way.
 
@@ -104,10 +110,13 @@ Integration should time the views in the same way.
 
   ``constraints/yamuna_ic_abstract.sdc`` writes this context out. The view cannot credit the clock path
   that ``axi_clk_out`` shares with the registers behind the AXI4-Lite ports, so against the view those
-  ports are pessimistic by the credit in the table. The AXI4-Lite outputs then read -13.7 ps of hold at the
-  fast corner, where the routed netlist with the credit reads +24.9 ps. A copy of the view with arcs from
-  ``clk`` to ``axi_clk_out`` carries the latency, but not the credit (run record Timing views against the
-  routed netlists, section Forwarded clock in the top's view).
+  ports are pessimistic by the credit in the table. A copy of the view with arcs from ``clk`` to
+  ``axi_clk_out`` carries the latency, but not the credit (run record Timing views against the routed
+  netlists, section Forwarded clock in the top's view). On the released top the AXI4-Lite outputs read
+  -13.7 ps of hold against the view at the fast corner, so ECO 1 adds one delay cell to each output path
+  that needed it. Against the hand-off view they now read +16.7 ps of hold at the fast corner and +44.2 ps
+  at the slow one, with the 8 ps uncertainty and without the credit, and +425.3 ps of setup at the slow
+  corner (run eco1-axi-hold).
 - ``rst_n``, ``rst_axi_n`` and ``hpu_power_ok`` are asynchronous. Their bound to the first synchronizer
   stage is met inside the block, and the view's arcs on them must not be used.
 - ``scan_in`` carries no data in functional mode.
