@@ -507,6 +507,25 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - passed in 16 min 41 s
+   * - mutant-proofs-2 (mutant-survivors)
+     - 5e3d795
+     - proof of top survivor 9 by the open tools, in two steps, and the same miter with the gate open
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - partition gate in 16 s and top 9 in 60 s, both proved; with the gate open the top's miter fails in
+       frame 30; 6 min 49 s in all
+   * - mut98-bench (mutant-survivors)
+     - 5e3d795
+     - the bench in Verilator on a copy with partition survivor 98 in all six partitions
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 runs pass, as on the RTL; seven end with other counts of responses or DMA requests
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
