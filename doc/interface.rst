@@ -847,7 +847,7 @@ resets. The partition reset comes from the power sequencer.
    * - ``rst_axi_n``
      - 8 ``axi_clk_out`` cycles
      - Resets the AXI4-Lite interface and the AXI side of the transfer into the core domain. The
-       configuration, the cache and the power state are untouched.
+       configuration, the cache, the power state and an invalidation in progress are untouched.
    * - partition reset
      - 16 ``clk`` cycles
      - Resets one partition's fetch units, banks (valid bits), miss unit and outputs. Only the power
@@ -889,6 +889,9 @@ An access is in progress from its first handshake on any channel until its respo
   after ``rst_n`` falls, so a response presented in that window may still be the normal one.
 * ``rst_axi_n`` alone: an access in progress gets no response, and the master must be reset with it. A
   write whose address and data were both accepted before ``rst_axi_n`` fell may or may not take effect.
+  If it does, it acts in full. An INVALIDATE written in this way runs to completion and sets INVAL_BUSY
+  as usual, so a write of INVALIDATE in the first cycle after the reset can get SLVERR. The driver
+  reads the register back, or STATUS for INVALIDATE, to learn the outcome.
 * Both together: the interface gives no response, and every register returns to its reset value.
 
 Scan
