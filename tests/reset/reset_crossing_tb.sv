@@ -140,6 +140,7 @@ module reset_crossing_tb;
   bit          request_write;
   logic [11:0] request_address;
   logic [31:0] request_data;
+  int          request_data_delay = 0;    // axi_clk_out cycles from the write address to its data
 
   // The access in progress and its outcome. Edges are the times of rising edges of axi_clk_out, -1 for never.
   bit          busy = 1'b0;
@@ -154,6 +155,7 @@ module reset_crossing_tb;
   logic [1:0]  response;
   logic [31:0] read_data;
   bit          cancelled;
+  int          data_wait;
   int unsigned finished = 0;
 
   longint      last_edge = -1;
@@ -223,6 +225,10 @@ module reset_crossing_tb;
       if (!address_open && !data_open && accepted_at < 0) begin
         accepted_at = last_edge;
       end
+      if (data_wait > 0) begin
+        data_wait--;
+        master_wvalid = data_wait == 0;
+      end
 
       // Each response is held for one cycle before it is taken
       if (access_write ? b_hit : r_hit) begin
@@ -263,12 +269,13 @@ module reset_crossing_tb;
       read_data = 'x;
       address_open = 1'b1;
       data_open = request_write;
+      data_wait = request_write ? request_data_delay : 0;
       if (request_write) begin
         axi_awaddr = request_address;
         axi_wdata = request_data;
         axi_wstrb = 4'hf;
         master_awvalid = 1'b1;
-        master_wvalid = 1'b1;
+        master_wvalid = data_wait == 0;
       end else begin
         axi_araddr = request_address;
         master_arvalid = 1'b1;
@@ -347,8 +354,9 @@ module reset_crossing_tb;
     end
     result = response;
     value = read_data;
-    if ((accepted_at - handshake_at) != 0 && write) begin
-      error($sformatf("write of %h: address and data accepted apart", address));
+    if (write && accepted_at - handshake_at != longint'(2 * request_data_delay) * PERIOD) begin
+      error($sformatf("write of %h: data accepted %0d clk cycles after the address", address,
+                      (accepted_at - handshake_at) / PERIOD));
     end
     if (response_at > accepted_at + RESPONSE_AXI_CYCLES * 2 * PERIOD) begin
       error($sformatf("%s of %h answered %0d clk cycles after its handshake", write ? "write" : "read", address,
@@ -443,6 +451,7 @@ module reset_crossing_tb;
   typedef enum int {
     WRITE_INVALIDATE,
     WRITE_REGION,
+    WRITE_REGION_LATE_DATA,
     READ_REGION,
     READ_STATUS
   } transfer_t;
@@ -453,13 +462,15 @@ module reset_crossing_tb;
     BOTH
   } reset_t;
 
-  localparam int TRANSFERS = 4;
+  localparam int TRANSFERS = 5;
+  localparam int LATE_DATA_CYCLES = 2;
   localparam int RESETS = 3;
 
   function automatic string transfer_name(transfer_t transfer);
     case (transfer)
       WRITE_INVALIDATE: return "write INVALIDATE";
       WRITE_REGION: return "write REGION_BASE";
+      WRITE_REGION_LATE_DATA: return "write REGION_BASE, data late";
       READ_REGION: return "read REGION_BASE";
       default: return "read STATUS";
     endcase
@@ -474,7 +485,7 @@ module reset_crossing_tb;
   endfunction
 
   function automatic bit transfer_write(transfer_t transfer);
-    return transfer == WRITE_INVALIDATE || transfer == WRITE_REGION;
+    return transfer == WRITE_INVALIDATE || transfer == WRITE_REGION || transfer == WRITE_REGION_LATE_DATA;
   endfunction
 
   function automatic logic [11:0] transfer_address(transfer_t transfer);
@@ -494,7 +505,8 @@ module reset_crossing_tb;
     logic [31:0] value;
     power_on();
     wait_inval_idle(INVAL_CYCLES, value);
-    if (transfer == WRITE_REGION || transfer == READ_REGION) begin
+    request_data_delay = 0;
+    if (transfer != WRITE_INVALIDATE && transfer != READ_STATUS) begin
       write_expect(REGION_BASE, old_value, OKAY);
     end
     read_status(value);
@@ -512,6 +524,7 @@ module reset_crossing_tb;
     case_name = {transfer_name(transfer), " without reset"};
     data = transfer == WRITE_INVALIDATE ? 32'(REGION) : 32'h0123_4540;
     prepare(transfer, 32'h0765_4300);
+    request_data_delay = transfer == WRITE_REGION_LATE_DATA ? LATE_DATA_CYCLES : 0;
     access(transfer_write(transfer), transfer_address(transfer), data, result, value);
     transfer_cycles[transfer] = (taken_at - presented_at) / PERIOD;
     if (taken_at < 0) begin
@@ -528,7 +541,7 @@ module reset_crossing_tb;
         end
         wait_inval_idle(INVAL_CYCLES, value);
       end
-      WRITE_REGION: read_expect(REGION_BASE, data);
+      WRITE_REGION, WRITE_REGION_LATE_DATA: read_expect(REGION_BASE, data);
       READ_REGION: begin
         if (value !== 32'h0765_4300) begin
           error($sformatf("read %h, expected 07654300", value));
@@ -593,8 +606,10 @@ module reset_crossing_tb;
     axi_rise = -1;
     power_kept = 1'b1;
     watch_power = which == AXI;
+    request_data_delay = transfer == WRITE_REGION_LATE_DATA ? LATE_DATA_CYCLES : 0;
     start_access(transfer_write(transfer), transfer_address(transfer), data);
     transfer_start = presented_at;
+    request_data_delay = 0;
     reset_at = presented_at + longint'(cycle) * PERIOD + QUARTER;
     #(reset_at - $time);
     fork
@@ -626,15 +641,15 @@ module reset_crossing_tb;
       finish_access(ended);
       if (!ended) begin
         error("the transfer held over rst_n got no response");
-      end else if (handshake_at > window_end + 2 * PERIOD + QUARTER) begin
+      end else if (accepted_at > window_end + 2 * PERIOD + QUARTER) begin
         error($sformatf("the transfer held over rst_n was accepted %0d clk cycles after the reset ended",
-                        clk_cycles(core_rise, handshake_at)));
+                        clk_cycles(core_rise, accepted_at)));
       end
     end
 
     // OUTCOME OF THE INTERRUPTED TRANSFER
     normal = 1'b0;
-    written_before_reset = handshake_at >= 0 && handshake_at < fall;
+    written_before_reset = accepted_at >= 0 && accepted_at < fall;
     if (which == CORE) begin
       if (cancelled) begin
         error("the transfer was cancelled by rst_n alone");
@@ -645,6 +660,12 @@ module reset_crossing_tb;
         outcome = "accepted after the reset";
         if (response !== OKAY) begin
           error($sformatf("transfer accepted after rst_n answered %b", response));
+        end
+      end else if (accepted_at > core_rise) begin
+        // Address before the reset, data after it
+        outcome = "SLVERR once its data was taken after the reset";
+        if (response !== SLVERR) begin
+          error($sformatf("write with its data taken after rst_n answered %b", response));
         end
       end else begin
         if (response_at > core_rise) begin
@@ -681,7 +702,8 @@ module reset_crossing_tb;
         end
         normal = which == AXI;
       end else if (cancelled) begin
-        outcome = written_before_reset ? "cancelled after its handshake" : "cancelled before its handshake";
+        outcome = written_before_reset ? "cancelled after its handshakes"
+                  : handshake_at >= 0 ? "cancelled between its handshakes" : "cancelled before its handshake";
       end else begin
         error("the transfer neither ended before rst_axi_n nor was cancelled by it");
       end
@@ -719,7 +741,7 @@ module reset_crossing_tb;
             error($sformatf("INVALIDATE in the first cycle after the reset answered %b", response));
           end
         end
-        WRITE_REGION: begin
+        WRITE_REGION, WRITE_REGION_LATE_DATA: begin
           if (which == CORE) begin
             expected = normal ? new_value : 32'h0;
           end else if (which == BOTH) begin
@@ -760,17 +782,17 @@ module reset_crossing_tb;
     read_expect(CTRL, which == AXI ? 32'h1 : 32'h0);
     if (which != AXI) begin
       read_expect(ID, ID_VALUE);
-      if (transfer != WRITE_REGION && transfer != READ_REGION) begin
+      if (transfer == WRITE_INVALIDATE || transfer == READ_STATUS) begin
         read_expect(REGION_BASE, 32'h0);
       end
     end
 
     cases++;
-    outcome = $sformatf("%s, %s", transfer_name(transfer), outcome);
-    outcomes[outcome] = outcomes.exists(outcome) ? outcomes[outcome] + 1 : 1;
     $display("CROSSING CASE %s: %s (handshake in cycle %0d, response %b in cycle %0d), then %s", case_name, outcome,
              case_handshake, case_result, case_response, transfer == WRITE_INVALIDATE
              ? $sformatf("INVALIDATE answered %b", case_after) : $sformatf("read %h", value));
+    outcome = $sformatf("%s, %s", transfer_name(transfer), outcome);
+    outcomes[outcome] = outcomes.exists(outcome) ? outcomes[outcome] + 1 : 1;
   endtask
 
   // SEQUENCE
