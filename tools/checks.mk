@@ -158,6 +158,36 @@ reset-sim-random:
 	done; \
 	exit $$status
 
+# The same runs on the routed top with its six routed partitions. The two-state part takes in every instance
+# below the named modules, so the kit's flops and clock-gate latches and both SRAM models start at random values
+# as well. A run takes three to four minutes on one thread, so the selections of each seed run side by side.
+RESET_ROUTED_TOP_NETLIST ?= build/yamuna_ic/6_final.v
+RESET_ROUTED_CLUSTER_NETLIST ?= build/cluster/6_final.v
+RESET_RANDOM_NETLIST_SIM = nice $(SIMULATOR) sim --threads 1 -nospecify --top reset_x_tb
+
+reset-sim-random-netlist: $(CHECKS_BUILD)/cells/copied
+	$(call require,$(RESET_ROUTED_TOP_NETLIST) $(RESET_ROUTED_CLUSTER_NETLIST))
+	@mkdir -p $(CHECKS_BUILD)/reset_random_netlist
+	printf '%s\n' $(RESET_ROUTED_TOP_NETLIST) $(RESET_ROUTED_CLUSTER_NETLIST) $(SRAM_MODELS) $(KIT_RVT_MODELS) \
+	    $(wildcard $(CHECKS_BUILD)/cells/*.v) $(RESET_BENCH) > $(CHECKS_BUILD)/reset_random_netlist/files.f
+	@status=0; \
+	for seed in $(RESET_RANDOM_SEEDS); do \
+	    started=$$(date +%s); \
+	    for resets in $(RESET_SELECTIONS); do \
+	        $(RESET_RANDOM_NETLIST_SIM) --two-state=random:$$seed $(RESET_RANDOM_PARTS) +resets=$$resets \
+	            -f $(CHECKS_BUILD)/reset_random_netlist/files.f > $(CHECKS_BUILD)/reset_random_netlist/sim_$${resets}_$$seed.log 2>&1 & \
+	    done; \
+	    wait; \
+	    for resets in $(RESET_SELECTIONS); do \
+	        log=$(CHECKS_BUILD)/reset_random_netlist/sim_$${resets}_$$seed.log; \
+	        grep -q "^RESET PASS resets $$resets$$" $$log || status=1; \
+	        grep -h -e '^RESET PASS' -e '^RESET FAIL' -e '^RESET ERROR' $$log | sed "s/^/seed $$seed: /"; \
+	        grep -q -e '^RESET PASS' -e '^RESET FAIL' $$log || { echo "seed $$seed: no verdict in $$log"; tail -3 $$log; }; \
+	    done; \
+	    echo "seed $$seed: $$(( $$(date +%s) - started )) s"; \
+	done; \
+	exit $$status
+
 # A copy of the configuration registers without the reset of HPU_ENABLE must make a random start fail where
 # HPU_ENABLE starts at 1, which is seed 1 or 3.
 RESET_RANDOM_FAULT_FILE := rtl/top/config_regs.sv
@@ -179,6 +209,57 @@ reset-sim-random-fault:
 	    echo "FAULT PASS the random-start runs reported hpu_power_req high after rst_n"; \
 	else \
 	    echo "FAULT FAIL the random-start runs failed but did not report hpu_power_req"; exit 1; \
+	fi
+
+# RESETS DURING A TRANSFER BETWEEN THE CLOCKS
+# Each reset alone and both together, at their minimum lengths, starting in each core clock cycle of five
+# AXI4-Lite transfers into the core domain. The netlist run takes the routed top with its routed partitions.
+CROSSING_BENCH := tests/reset/reset_crossing_tb.sv
+CROSSING_SIM = nice $(SIMULATOR) sim --threads $(CHECK_THREADS) -nospecify --top reset_crossing_tb
+
+# Runs the bench, which must end in CROSSING PASS: $(1) folder
+define crossing_run
+	set -o pipefail; $(CROSSING_SIM) -f $(1)/files.f 2>&1 | tee $(1)/sim.log | grep -v '^CROSSING CASE'
+	@grep -q '^CROSSING PASS' $(1)/sim.log
+endef
+
+reset-crossing-sim: reset-crossing-sim-rtl reset-crossing-sim-netlist
+
+reset-crossing-sim-rtl:
+	@mkdir -p $(CHECKS_BUILD)/crossing_rtl
+	printf '%s\n' $(RTL_SOURCES) $(SRAM_MODELS) $(KIT_RVT_MODELS) $(CROSSING_BENCH) > $(CHECKS_BUILD)/crossing_rtl/files.f
+	$(call crossing_run,$(CHECKS_BUILD)/crossing_rtl)
+
+reset-crossing-sim-netlist: $(CHECKS_BUILD)/cells/copied
+	$(call require,$(RESET_ROUTED_TOP_NETLIST) $(RESET_ROUTED_CLUSTER_NETLIST))
+	@mkdir -p $(CHECKS_BUILD)/crossing_netlist
+	printf '%s\n' $(RESET_ROUTED_TOP_NETLIST) $(RESET_ROUTED_CLUSTER_NETLIST) $(SRAM_MODELS) $(KIT_RVT_MODELS) \
+	    $(wildcard $(CHECKS_BUILD)/cells/*.v) $(CROSSING_BENCH) > $(CHECKS_BUILD)/crossing_netlist/files.f
+	$(call crossing_run,$(CHECKS_BUILD)/crossing_netlist)
+
+# A copy of the AXI4-Lite interface whose request to the core domain survives the core domain's reset must make
+# a write that rst_n interrupts take effect after the reset.
+CROSSING_FAULT_FILE := rtl/top/axil_slave.sv
+CROSSING_FAULT := $(CHECKS_BUILD)/crossing_fault
+
+reset-crossing-sim-fault:
+	@mkdir -p $(CROSSING_FAULT)
+	sed '/^      if (core_reset) begin$$/,/end else if/{/^        request_valid <= 1.b0;$$/d}' $(CROSSING_FAULT_FILE) \
+	    > $(CROSSING_FAULT)/$(notdir $(CROSSING_FAULT_FILE))
+	@if cmp -s $(CROSSING_FAULT_FILE) $(CROSSING_FAULT)/$(notdir $(CROSSING_FAULT_FILE)); then \
+	    echo "FAULT FAIL the core reset of request_valid was not found in $(CROSSING_FAULT_FILE)"; exit 1; \
+	fi
+	printf '%s\n' $(subst $(CROSSING_FAULT_FILE),$(CROSSING_FAULT)/$(notdir $(CROSSING_FAULT_FILE)),$(RTL_SOURCES)) \
+	    $(SRAM_MODELS) $(KIT_RVT_MODELS) $(CROSSING_BENCH) > $(CROSSING_FAULT)/files.f
+	@if $(CROSSING_SIM) -f $(CROSSING_FAULT)/files.f > $(CROSSING_FAULT)/sim.log 2>&1; then \
+	    echo "FAULT FAIL the crossing run passed with request_valid kept through rst_n"; exit 1; \
+	fi
+	@grep -m 3 '^CROSSING ERROR' $(CROSSING_FAULT)/sim.log
+	@if grep -q '^CROSSING ERROR .* write REGION_BASE, rst_n in cycle [0-9]*: REGION_BASE\[5\] reads [0-9a-f]* with 00 after the reset, expected 00000000' \
+	    $(CROSSING_FAULT)/sim.log; then \
+	    echo "FAULT PASS the crossing run reported a write interrupted by rst_n taking effect after it"; \
+	else \
+	    echo "FAULT FAIL the crossing run failed but did not report the interrupted write"; exit 1; \
 	fi
 
 # FOUR-STATE POWER-OFF SIMULATION
@@ -270,9 +351,11 @@ power-off-sim-fault: $(POWER_OFF_LIB_DIR)/copied $(CHECKS_BUILD)/cells/copied
 	$(call power_off_fault,$(POWER_OFF_UNCLAMPED),without $(POWER_OFF_FAULT_CLAMP),ERROR cycle [0-9]*: .*unknown,an unknown value without $(POWER_OFF_FAULT_CLAMP))
 
 # ALL
-checks: check-clamps check-vt reset-sim reset-sim-random power-off-sim
-checks-faults: check-clamps-fault check-clamps-upf-fault check-vt-fault reset-sim-fault reset-sim-random-fault power-off-sim-fault
+checks: check-clamps check-vt reset-sim reset-sim-random reset-sim-random-netlist reset-crossing-sim power-off-sim
+checks-faults: check-clamps-fault check-clamps-upf-fault check-vt-fault reset-sim-fault reset-sim-random-fault \
+    reset-crossing-sim-fault power-off-sim-fault
 
 .PHONY: check-clamps check-clamps-placed check-clamps-fault check-clamps-upf-fault check-vt check-vt-fault reset-sim reset-sim-rtl \
-    reset-sim-netlist reset-sim-fault reset-sim-random reset-sim-random-fault power-off-sim power-off-sim-rtl power-off-sim-netlist \
+    reset-sim-netlist reset-sim-fault reset-sim-random reset-sim-random-netlist reset-sim-random-fault reset-crossing-sim \
+    reset-crossing-sim-rtl reset-crossing-sim-netlist reset-crossing-sim-fault power-off-sim power-off-sim-rtl power-off-sim-netlist \
     power-off-sim-fault checks checks-faults
