@@ -211,6 +211,24 @@ reset-sim-random-fault:
 	    echo "FAULT FAIL the random-start runs failed but did not report hpu_power_req"; exit 1; \
 	fi
 
+# A copy of the routed top whose HPU_ENABLE register is fed its own value must make a random start fail where
+# that register starts at 1. Only rst_n alone is applied, since it is the reset that must clear the register.
+RESET_RANDOM_NETLIST_FAULT := $(CHECKS_BUILD)/reset_random_netlist_fault
+
+reset-sim-random-netlist-fault:
+	$(call require,$(RESET_ROUTED_TOP_NETLIST) $(RESET_ROUTED_CLUSTER_NETLIST))
+	scripts/hold_register.sh $(RESET_ROUTED_TOP_NETLIST) 'u_config_regs.hpu_enable$$' $(RESET_RANDOM_NETLIST_FAULT)/yamuna_ic.v
+	@if $(MAKE) --no-print-directory reset-sim-random-netlist CHECKS_BUILD=$(RESET_RANDOM_NETLIST_FAULT) RESET_SELECTIONS=core \
+	    RESET_ROUTED_TOP_NETLIST=$(RESET_RANDOM_NETLIST_FAULT)/yamuna_ic.v > $(RESET_RANDOM_NETLIST_FAULT)/runs.log 2>&1; then \
+	    echo "FAULT FAIL the random-start runs passed the routed top with HPU_ENABLE held"; exit 1; \
+	fi
+	@grep '^seed' $(RESET_RANDOM_NETLIST_FAULT)/runs.log
+	@if grep -q 'hpu_power_req is 1, must be low' $(RESET_RANDOM_NETLIST_FAULT)/runs.log; then \
+	    echo "FAULT PASS the random-start runs on the routed netlists reported hpu_power_req high after rst_n"; \
+	else \
+	    echo "FAULT FAIL the random-start runs failed but did not report hpu_power_req"; exit 1; \
+	fi
+
 # RESETS DURING A TRANSFER BETWEEN THE CLOCKS
 # Each reset alone and both together, at their minimum lengths, starting in each core clock cycle of five
 # AXI4-Lite transfers into the core domain. The netlist run takes the routed top with its routed partitions.
@@ -353,9 +371,9 @@ power-off-sim-fault: $(POWER_OFF_LIB_DIR)/copied $(CHECKS_BUILD)/cells/copied
 # ALL
 checks: check-clamps check-vt reset-sim reset-sim-random reset-sim-random-netlist reset-crossing-sim power-off-sim
 checks-faults: check-clamps-fault check-clamps-upf-fault check-vt-fault reset-sim-fault reset-sim-random-fault \
-    reset-crossing-sim-fault power-off-sim-fault
+    reset-sim-random-netlist-fault reset-crossing-sim-fault power-off-sim-fault
 
 .PHONY: check-clamps check-clamps-placed check-clamps-fault check-clamps-upf-fault check-vt check-vt-fault reset-sim reset-sim-rtl \
-    reset-sim-netlist reset-sim-fault reset-sim-random reset-sim-random-netlist reset-sim-random-fault reset-crossing-sim \
-    reset-crossing-sim-rtl reset-crossing-sim-netlist reset-crossing-sim-fault power-off-sim power-off-sim-rtl power-off-sim-netlist \
-    power-off-sim-fault checks checks-faults
+    reset-sim-netlist reset-sim-fault reset-sim-random reset-sim-random-netlist reset-sim-random-fault reset-sim-random-netlist-fault \
+    reset-crossing-sim reset-crossing-sim-rtl reset-crossing-sim-netlist reset-crossing-sim-fault power-off-sim power-off-sim-rtl \
+    power-off-sim-netlist power-off-sim-fault checks checks-faults
