@@ -6,17 +6,17 @@ module reset_crossing_tb;
   localparam int PERIOD = 2 * HALF_PERIOD;
   localparam int QUARTER = PERIOD / 4;
 
-  // Minimum reset lengths of the interface specification, section Resets
+  // Minimum reset lengths
   localparam int CORE_RESET_CYCLES = 32;
   localparam int AXI_RESET_CYCLES = 8;
 
-  // Windows of the section Ports during and after reset, in clk and axi_clk_out cycles
+  // Entry and exit windows of the resets, in clk and axi_clk_out cycles
   localparam int CORE_ENTRY_CYCLES = 8;
   localparam int CORE_EXIT_CYCLES = 8;
   localparam int AXI_ENTRY_CYCLES = 4;
   localparam int AXI_EXIT_CYCLES = 4;
 
-  // Response time of the section Protocol, and the invalidation bound of the section Invalidation
+  // Response and invalidation bounds
   localparam int RESPONSE_AXI_CYCLES = 8;
   localparam int INVAL_CYCLES = 64;
 
@@ -625,7 +625,7 @@ module reset_crossing_tb;
     end
     fall = which == AXI ? axi_fall : core_fall;
 
-    // The first cycle after the reset ends, as the section Ports during and after reset gives it
+    // First cycle after the reset's window
     window_end = 0;
     if (which != AXI) begin
       window_end = core_rise + longint'(CORE_EXIT_CYCLES) * PERIOD;
