@@ -63,8 +63,10 @@ not here.
      - serious
      - ``axi_clk_out`` forwards the divided clock and the AXI4-Lite ports are timed against it. The
        divider runs through every reset, and the configuration is reset only by ``rst_n``.
-     - Bench runs ``+test=reset_core``, ``+test=reset_axi`` and ``+test=reset_both``. Sign-off
-       timing in ``func`` with the forwarded clock.
+     - Bench runs ``+test=reset_core``, ``+test=reset_axi`` and ``+test=reset_both``. The reset
+       crossing runs on the RTL and the routed netlists (``make reset-crossing-sim``), with each reset
+       starting in each core clock cycle of five AXI4-Lite transfers. Sign-off timing in ``func`` with
+       the forwarded clock.
    * - R7
      - With one feed point a bump the top's static drop is about 4% against its share, and the kit's SRAM
        Liberty adds a placeholder energy to the specified SRAM power.
@@ -138,7 +140,8 @@ not here.
        forever.
      - serious
      - The interface completes the access with SLVERR. Only ``rst_axi_n`` cancels a response.
-     - Bench run ``+test=reset_core``.
+     - Bench run ``+test=reset_core``. The reset crossing runs, which check the response of every
+       transfer that ``rst_n`` interrupts in any of its cycles.
    * - S6
      - A three-line loop with an inner loop replaces its marked range on every inner backward branch and
        stalls on every pass.
