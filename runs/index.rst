@@ -507,6 +507,17 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - passed in 16 min 41 s
+   * - reset-crossing
+     - 3c496ba
+     - resets in each cycle of five AXI4-Lite transfers, on the RTL and the routed netlists; random-start resets
+       on the routed netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 162 of 162 cases pass on both, in 1.0 s and 19 s; random starts 9 of 9 pass on the routed netlists in
+       9 min 24 s; both faulty copies fail
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
