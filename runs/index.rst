@@ -510,6 +510,10 @@ the sign-off command. Area is the placed cell area of the level, macros included
    * - fetch-clock-reference (clock-insertion)
      - 271faa7
      - clock arrival at each partition's fetch-port registers, flat, on the layouts of yamuna-ic-outline-2
+   * - reset-crossing
+     - 3c496ba
+     - resets in each cycle of five AXI4-Lite transfers, on the RTL and the routed netlists; random-start resets
+       on the routed netlists
      - n/a
      - n/a
      - n/a
@@ -553,6 +557,17 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - n/a
      - n/a
      - 12 of 12 runs pass, as on the RTL; seven end with other counts of responses or DMA requests
+   * - reset-crossing (reset-crossing)
+     - 3c496ba
+     - resets in each cycle of five AXI4-Lite transfers, on the RTL and the routed netlists; random-start resets
+       on the routed netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 162 of 162 cases pass on both, in 1.0 s and 19 s; random starts 9 of 9 pass on the routed netlists in
+       9 min 24 s; both faulty copies fail
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
