@@ -228,7 +228,10 @@ clock-report-fault: $(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def $(TOP_
 # that signoff/pending lists still fails this target.
 .PHONY: signoff signoff-cluster signoff-yamuna_ic signoff-yamuna_ic_eco1
 signoff: CHECK_TOP_NETLIST = $(ECO1_BUILD)/6_final.v
+signoff: CHECK_CLUSTER_NETLIST = $(CLUSTER_BUILD)/6_final.v
 signoff: SCAN_TOP_NETLIST = $(ECO1_BUILD)/6_final.v
+signoff: RESET_ROUTED_TOP_NETLIST = $(ECO1_BUILD)/6_final.v
+signoff: POWER_OFF_TOP_NETLIST = $(ECO1_BUILD)/6_final.v
 signoff: CHECK_VT_DESIGNS = $(ECO1_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def
 signoff: signoff-cluster signoff-yamuna_ic signoff-yamuna_ic_eco1 flat-timing scan-sim checks \
     yamuna_ic_eco1-axi-report abstract-check power-intent-check
@@ -294,8 +297,9 @@ ci-yamuna_ic: yamuna_ic
 	$(MAKE) check-clamps CHECK_TOP_NETLIST=$(ECO1_BUILD)/6_final.v
 	$(MAKE) power-intent-check abstract-check
 	$(MAKE) check-vt CHECK_VT_DESIGNS="$(ECO1_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def"
-	$(MAKE) scan-sim power-off-sim reset-sim-random SCAN_TOP_NETLIST=$(ECO1_BUILD)/6_final.v \
-	    CHECK_TOP_NETLIST=$(ECO1_BUILD)/6_final.v
+	$(MAKE) scan-sim power-off-sim reset-sim-random reset-crossing-sim SCAN_TOP_NETLIST=$(ECO1_BUILD)/6_final.v \
+	    CHECK_TOP_NETLIST=$(ECO1_BUILD)/6_final.v POWER_OFF_TOP_NETLIST=$(ECO1_BUILD)/6_final.v \
+	    RESET_ROUTED_TOP_NETLIST=$(ECO1_BUILD)/6_final.v
 	$(call listed_miss,yamuna_ic_flat_timing,$(MAKE) flat-timing)
 	$(SIGNOFF) run signoff/yamuna_ic.toml --early $(TOP_BUILD)/4_repair.def -j $(THREADS) --out build/signoff/yamuna_ic.early
 
