@@ -319,3 +319,13 @@ off, no unknown passes it, and it opens only after 16 partition clock edges in r
 In the routed netlist a partition's ``scan_out`` is unknown after a power-up until the last register of
 each chain is written. It passes the open clamps into the scan inputs of the next partition and of the
 top's own segments, which take it only in scan shift, and the block's ``scan_out`` ports stay known.
+
+Known deviation from the interface specification
+------------------------------------------------
+
+A write of INVALIDATE with ``axi_wstrb[0]`` = 0 while INVAL_BUSY is 1 is answered SLVERR. The interface
+specification's write rules check the strobe first and give OKAY with no change. In both cases the write
+has no effect, so only the response differs. A driver that always writes INVALIDATE with ``axi_wstrb[0]``
+= 1, or that waits for INVAL_BUSY to clear, never sees it. The RTL of releases 1.0 and 1.1 behaves so
+(``config_regs.sv`` tests INVAL_BUSY before the strobe). It was found by a directed probe during the reset
+crossing runs (run reset-crossing), and no bench run checks it.
