@@ -92,7 +92,54 @@ as before, in every mode.
 Sign-off
 --------
 
-FIGURES FROM YAMUNA-IC-ECO1-1
+The ECO's own configuration (signoff/yamuna_ic_eco1.toml) includes the top's locked limits, its bump
+sources and the modes, macros and crossings that the released top's configuration reads, and freezes
+ports, pins, pin order, outline, clock tree, placement and logic against the released top's DEF. Its whole
+run, yamuna-ic-eco1-1 at commit 52839f1 on the layout above, took 58 min 32 s on eight cores and was
+recorded in runs/signoff.csv::
+
+    PASS  frozen       7 of 7 items passed, 189 s
+    PASS  slack        54 of 54 items passed, 564 s
+    PASS  ir           3 of 3 items passed, 1186 s
+    PASS  drc          3 of 3 items passed, 3500 s
+    SIGNOFF PASS yamuna_ic_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - released top (yamuna-ic-outline-2)
+     - ECO 1 (yamuna-ic-eco1-1)
+   * - setup, slow corner, every mode
+     - +13.0 ps
+     - +13.0 ps (12.955)
+   * - hold, fast corner, every mode
+     - +9.4 ps
+     - +9.4 ps (9.409)
+   * - cells added, removed, resized, moved
+     - n/a
+     - 38, 0, 0, 0 (fill cells are not counted)
+   * - nets routed again
+     - n/a
+     - 79
+   * - IR drop
+     - 0.52% VDD, 0.28% VDD_HPU, 0.58% VSS
+     - 0.52% VDD, 0.28% VDD_HPU, 0.58% VSS
+   * - power
+     - 141.44 mW
+     - 141.44 mW
+   * - cell area
+     - 6,272.7 um2
+     - 6,276.6 um2
+
+The sign-off command's frozen check counts the delay cells as added, and neither as moved cells nor as
+changed logic, and it does not count fill cells. A first try of the configuration that listed the new
+cells and the fill cells under ``except`` failed on that list (run eco1-frozen, ``4 frozen.except names
+that match no change``), so the configuration excepts nothing. Its setup and hold figures are the released
+top's, since its worst paths are elsewhere. The ECO's configuration lists no fault of its own: the
+released top's planted faults cover the same RTL, and the frozen check was not tried on a layout with a
+moved cell.
 
 Not checked
 -----------

@@ -30,3 +30,19 @@ yamuna_ic,setup_slack_ns,0.012955
 yamuna_ic,synth_cells,26715
 yamuna_ic,timed_endpoints,61930
 yamuna_ic,wire_length_um,474898
+yamuna_ic_eco1,bench_bank_hit_cycles,7
+yamuna_ic_eco1,bench_lb_hit_cycles,3
+yamuna_ic_eco1,bench_sustained_ipc,1
+yamuna_ic_eco1,cell_area_um2,6276.62
+yamuna_ic_eco1,core_area_um2,172274
+yamuna_ic_eco1,die_area_um2,174797
+yamuna_ic_eco1,excepted_endpoints,258
+yamuna_ic_eco1,exceptions,9
+yamuna_ic_eco1,hold_slack_ns,0.009409
+yamuna_ic_eco1,max_delays_ns,0.833
+yamuna_ic_eco1,period_ns,0.833
+yamuna_ic_eco1,power_mw,141.436
+yamuna_ic_eco1,setup_slack_ns,0.012955
+yamuna_ic_eco1,synth_cells,26715
+yamuna_ic_eco1,timed_endpoints,61930
+yamuna_ic_eco1,wire_length_um,475027
