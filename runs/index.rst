@@ -568,6 +568,33 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - n/a
      - 162 of 162 cases pass on both, in 1.0 s and 19 s; random starts 9 of 9 pass on the routed netlists in
        9 min 24 s; both faulty copies fail
+   * - eco1-axi-hold (eco1-axi-hold)
+     - 565990b
+     - ECO 1 on the released top: delay cells on the AXI4-Lite outputs, incremental route, views
+     - +12.6 (flow, slow), AXI4-Lite outputs +503.4 (was +621.0)
+     - 0
+     - +9.4 (flow); AXI4-Lite outputs against the view +44.2 slow, +16.7 fast (was -9.4, -13.7)
+     - 0
+     - 0 router
+     - 38 delay cells; 3 min 8 s from the released database to views; timing views within 1.3 ps
+   * - eco1-frozen (eco1-axi-hold)
+     - draft of 52839f1
+     - sign-off's frozen check alone, with the new cells and fill cells listed under ``except``, failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every kind unchanged, but four ``except`` names matched no change; the list was removed
+   * - yamuna-ic-eco1-1 (eco1-axi-hold)
+     - 52839f1
+     - whole sign-off of ECO 1 with its frozen table, SIGNOFF PASS, recorded in runs/signoff.csv
+     - +13.0 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - 58 min 32 s; 38 cells added, none moved; IR 0.52% VDD, 0.28% VDD_HPU, 0.58% VSS at 141.44 mW
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
