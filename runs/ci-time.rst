@@ -42,3 +42,10 @@ the main build, which yamuna-ic-outline-2 signed off.
 
 ci-run-12 (8f38d20), on a clean clone with the machine otherwise idle, passed in 16 min 41 s. ci-run-11
 had run while other simulations used part of the machine.
+
+ci-run-13 (9f0a728) adds ECO 1 to the layout job: the ECO stage, its GDS, parasitics and views, the
+proof of its netlist, its router report and slack, the frozen check of its sign-off configuration, and
+the project's checks on its netlist, with the reset crossing runs. It passed in 31 min 14 s on a clean
+clone with an empty home folder, while the release run and a second clean build of the hand-off folders
+used the rest of the machine (a load of 12 to 17 on 15 cores for most of the run). The ECO's part of the
+layout job took about 3 minutes of that. It was not timed on an idle machine.
