@@ -595,6 +595,34 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 (sign-off DRC passes)
      - 58 min 32 s; 38 cells added, none moved; IR 0.52% VDD, 0.28% VDD_HPU, 0.58% VSS at 141.44 mW
+   * - ci-run-13 (ci-time)
+     - 9f0a728
+     - CI on a clean clone with ECO 1 in the layout job, beside the release run
+     - as yamuna-ic-eco1-1
+     - 0
+     - as yamuna-ic-eco1-1
+     - 0
+     - 0 router
+     - passed in 31 min 14 s on a loaded machine
+   * - handoff-2 (release-1-1)
+     - 9f0a728
+     - ``make handoff`` on a second clean clone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18 min; both manifests equal to the release run's
+   * - release-1-1 (release-1-1)
+     - 9f0a728
+     - ``make release`` on a clean clone, SIGNOFF PASS on the partition, the released top and ECO 1 with the
+       release bars
+     - +6.9 partition, +13.0 top and ECO 1 (sign-off)
+     - 0
+     - +9.9 partition, +9.4 top and ECO 1 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - 150 min 19 s; faults 2 of 2 and 4 of 4; every project check passes; GDS and DEF as the main build's
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
