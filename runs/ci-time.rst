@@ -49,3 +49,6 @@ the project's checks on its netlist, with the reset crossing runs. It passed in 
 clone with an empty home folder, while the release run and a second clean build of the hand-off folders
 used the rest of the machine (a load of 12 to 17 on 15 cores for most of the run). The ECO's part of the
 layout job took about 3 minutes of that. It was not timed on an idle machine.
+
+ci-run-14 (21742fc), the same CI on a clean clone of the release's records with the machine otherwise idle,
+passed in 22 min 54 s.

@@ -623,6 +623,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 (sign-off DRC passes)
      - 150 min 19 s; faults 2 of 2 and 4 of 4; every project check passes; GDS and DEF as the main build's
+   * - ci-run-14 (ci-time)
+     - 21742fc
+     - CI on a clean clone with ECO 1, machine otherwise idle
+     - as yamuna-ic-eco1-1
+     - 0
+     - as yamuna-ic-eco1-1
+     - 0
+     - 0 router
+     - passed in 22 min 54 s
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
