@@ -304,7 +304,8 @@ ci-yamuna_ic: yamuna_ic
 	$(SIGNOFF) run signoff/yamuna_ic.toml --early $(TOP_BUILD)/4_repair.def -j $(THREADS) --out build/signoff/yamuna_ic.early
 
 # PICTURES FOR THE RUN RECORDS
-runs/yamuna_ic_route.png: $(TOP_BUILD)/6_final.png
+# The top as handed over
+runs/yamuna_ic_route.png: $(ECO1_BUILD)/6_final.png
 	convert $< -resize 1600x $@
 
 runs/cluster_route.png: $(CLUSTER_BUILD)/6_final.png
