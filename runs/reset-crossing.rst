@@ -223,6 +223,8 @@ Findings and weaknesses
 Not run
 -------
 
-- ``make signoff`` and ``make checks``, which now run ``reset-sim-random-netlist`` and
-  ``reset-crossing-sim``; ``make ci`` does not run them.
 - The crossing bench on the synthesized netlists, and from a random start.
+
+Both new checks have since run in the release run (release-1-1) on ECO 1's netlist with the six routed
+partitions, and passed there. ``make ci`` runs the crossing bench on the RTL and the routed netlists, but
+not the random starts on the netlists, which take about 10 minutes.
