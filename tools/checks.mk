@@ -143,20 +143,34 @@ RESET_RANDOM_SEEDS ?= 1 2 3
 RESET_SELECTIONS := both core axi
 RESET_RANDOM_PARTS := --two-state-module yamuna_ic --two-state-module cluster
 
+# Runs each seed's selections side by side and prints every verdict: $(1) folder, $(2) simulator command.
+# A run passes only on its own PASS line and a simulator exit of 0.
+define reset_random_runs
+	@status=0; \
+	for seed in $(RESET_RANDOM_SEEDS); do \
+	    started=$$(date +%s); \
+	    for resets in $(RESET_SELECTIONS); do \
+	        log=$(1)/sim_$${resets}_$$seed.log; \
+	        { $(2) --two-state=random:$$seed $(RESET_RANDOM_PARTS) +resets=$$resets -f $(1)/files.f > $$log 2>&1; \
+	          echo $$? > $$log.exit; } & \
+	    done; \
+	    wait; \
+	    for resets in $(RESET_SELECTIONS); do \
+	        log=$(1)/sim_$${resets}_$$seed.log; \
+	        grep -q '^0$$' $$log.exit || status=1; \
+	        grep -q "^RESET PASS resets $$resets$$" $$log || status=1; \
+	        grep -h -e '^RESET PASS' -e '^RESET FAIL' -e '^RESET ERROR' $$log | sed "s/^/seed $$seed: /"; \
+	        grep -q -e '^RESET PASS' -e '^RESET FAIL' $$log || { echo "seed $$seed: no verdict in $$log"; tail -3 $$log; }; \
+	    done; \
+	    echo "seed $$seed: $$(( $$(date +%s) - started )) s"; \
+	done; \
+	exit $$status
+endef
+
 reset-sim-random:
 	@mkdir -p $(CHECKS_BUILD)/reset_random
 	printf '%s\n' $(RTL_SOURCES) $(SRAM_MODELS) $(KIT_RVT_MODELS) $(RESET_BENCH) > $(CHECKS_BUILD)/reset_random/files.f
-	@status=0; \
-	for seed in $(RESET_RANDOM_SEEDS); do \
-	    for resets in $(RESET_SELECTIONS); do \
-	        log=$(CHECKS_BUILD)/reset_random/sim_$${resets}_$$seed.log; \
-	        $(RESET_SIM) --two-state=random:$$seed $(RESET_RANDOM_PARTS) +resets=$$resets \
-	            -f $(CHECKS_BUILD)/reset_random/files.f > $$log 2>&1 || status=1; \
-	        grep -q "^RESET PASS resets $$resets$$" $$log || status=1; \
-	        grep -h -e '^RESET PASS' -e '^RESET FAIL' -e '^RESET ERROR' $$log | sed "s/^/seed $$seed: /"; \
-	    done; \
-	done; \
-	exit $$status
+	$(call reset_random_runs,$(CHECKS_BUILD)/reset_random,$(RESET_SIM))
 
 # The same runs on the routed top with its six routed partitions. The two-state part takes in every instance
 # below the named modules, so the kit's flops and clock-gate latches and both SRAM models start at random values
@@ -170,23 +184,17 @@ reset-sim-random-netlist: $(CHECKS_BUILD)/cells/copied
 	@mkdir -p $(CHECKS_BUILD)/reset_random_netlist
 	printf '%s\n' $(RESET_ROUTED_TOP_NETLIST) $(RESET_ROUTED_CLUSTER_NETLIST) $(SRAM_MODELS) $(KIT_RVT_MODELS) \
 	    $(wildcard $(CHECKS_BUILD)/cells/*.v) $(RESET_BENCH) > $(CHECKS_BUILD)/reset_random_netlist/files.f
-	@status=0; \
-	for seed in $(RESET_RANDOM_SEEDS); do \
-	    started=$$(date +%s); \
-	    for resets in $(RESET_SELECTIONS); do \
-	        $(RESET_RANDOM_NETLIST_SIM) --two-state=random:$$seed $(RESET_RANDOM_PARTS) +resets=$$resets \
-	            -f $(CHECKS_BUILD)/reset_random_netlist/files.f > $(CHECKS_BUILD)/reset_random_netlist/sim_$${resets}_$$seed.log 2>&1 & \
-	    done; \
-	    wait; \
-	    for resets in $(RESET_SELECTIONS); do \
-	        log=$(CHECKS_BUILD)/reset_random_netlist/sim_$${resets}_$$seed.log; \
-	        grep -q "^RESET PASS resets $$resets$$" $$log || status=1; \
-	        grep -h -e '^RESET PASS' -e '^RESET FAIL' -e '^RESET ERROR' $$log | sed "s/^/seed $$seed: /"; \
-	        grep -q -e '^RESET PASS' -e '^RESET FAIL' $$log || { echo "seed $$seed: no verdict in $$log"; tail -3 $$log; }; \
-	    done; \
-	    echo "seed $$seed: $$(( $$(date +%s) - started )) s"; \
-	done; \
-	exit $$status
+	$(call reset_random_runs,$(CHECKS_BUILD)/reset_random_netlist,$(RESET_RANDOM_NETLIST_SIM))
+
+# A faulty run must fail on hpu_power_req left high after rst_n: $(1) log of the runs, $(2) which runs
+define reset_random_fault_verdict
+	@grep '^seed' $(1)
+	@if grep -q 'hpu_power_req is 1, must be low' $(1); then \
+	    echo "FAULT PASS $(2) reported hpu_power_req high after rst_n"; \
+	else \
+	    echo "FAULT FAIL $(2) failed but did not report hpu_power_req"; exit 1; \
+	fi
+endef
 
 # A copy of the configuration registers without the reset of HPU_ENABLE must make a random start fail where
 # HPU_ENABLE starts at 1, which is seed 1 or 3.
@@ -204,12 +212,7 @@ reset-sim-random-fault:
 	    > $(CHECKS_BUILD)/reset_random_fault/runs.log 2>&1; then \
 	    echo "FAULT FAIL the random-start runs passed without the reset of hpu_enable"; exit 1; \
 	fi
-	@grep '^seed' $(CHECKS_BUILD)/reset_random_fault/runs.log
-	@if grep -q 'hpu_power_req is 1, must be low' $(CHECKS_BUILD)/reset_random_fault/runs.log; then \
-	    echo "FAULT PASS the random-start runs reported hpu_power_req high after rst_n"; \
-	else \
-	    echo "FAULT FAIL the random-start runs failed but did not report hpu_power_req"; exit 1; \
-	fi
+	$(call reset_random_fault_verdict,$(CHECKS_BUILD)/reset_random_fault/runs.log,the random-start runs)
 
 # A copy of the routed top whose HPU_ENABLE register is fed its own value must make a random start fail where
 # that register starts at 1. Only rst_n alone is applied, since it is the reset that must clear the register.
@@ -222,12 +225,7 @@ reset-sim-random-netlist-fault:
 	    RESET_ROUTED_TOP_NETLIST=$(RESET_RANDOM_NETLIST_FAULT)/yamuna_ic.v > $(RESET_RANDOM_NETLIST_FAULT)/runs.log 2>&1; then \
 	    echo "FAULT FAIL the random-start runs passed the routed top with HPU_ENABLE held"; exit 1; \
 	fi
-	@grep '^seed' $(RESET_RANDOM_NETLIST_FAULT)/runs.log
-	@if grep -q 'hpu_power_req is 1, must be low' $(RESET_RANDOM_NETLIST_FAULT)/runs.log; then \
-	    echo "FAULT PASS the random-start runs on the routed netlists reported hpu_power_req high after rst_n"; \
-	else \
-	    echo "FAULT FAIL the random-start runs failed but did not report hpu_power_req"; exit 1; \
-	fi
+	$(call reset_random_fault_verdict,$(RESET_RANDOM_NETLIST_FAULT)/runs.log,the random-start runs on the routed netlists)
 
 # RESETS DURING A TRANSFER BETWEEN THE CLOCKS
 # Each reset alone and both together, at their minimum lengths, starting in each core clock cycle of five
