@@ -52,3 +52,6 @@ layout job took about 3 minutes of that. It was not timed on an idle machine.
 
 ci-run-14 (21742fc), the same CI on a clean clone of the release's records with the machine otherwise idle,
 passed in 22 min 54 s.
+
+ci-run-15 (a75ae35), after the random-start runs were given one shared loop, passed on a clean clone of
+an otherwise idle machine in 23 min 9 s.

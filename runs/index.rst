@@ -632,6 +632,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - passed in 22 min 54 s
+   * - ci-run-15 (ci-time)
+     - a75ae35
+     - CI on a clean clone after the random-start runs were given one shared loop
+     - as yamuna-ic-eco1-1
+     - 0
+     - as yamuna-ic-eco1-1
+     - 0
+     - 0 router
+     - passed in 23 min 9 s, machine otherwise idle
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
