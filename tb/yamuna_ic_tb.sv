@@ -448,9 +448,18 @@ module yamuna_ic_tb;
   endtask
 
   // REGISTER ACCESS
-  // expect_response: 0 OKAY, 2 SLVERR, -1 as the register map gives, -2 either.
+  function automatic string response_name(logic [1:0] response);
+    case (response)
+      2'b00: return "OKAY";
+      2'b10: return "SLVERR";
+      default: return $sformatf("%b", response);
+    endcase
+  endfunction
+
+  // expect_response: 0 OKAY, 2 SLVERR, -1 as the register map gives, -2 either. A row names the access in
+  // the message of a wrong response.
   task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, int expect_response,
-                           output logic [1:0] response, output int status);
+                           output logic [1:0] response, output int status, input string row = "");
     int changed;
     int old_snapshot;
     int expected;
@@ -479,9 +488,14 @@ module yamuna_ic_tb;
         ctrl_enabled = data[0];
       end
       if (my_resets == reset_events) begin
-        if (expected != -2 && response != 2'(expected))
-          fail($sformatf("write of %h with %h strobe %b: response %b, expected %b", address, data, strobe,
-                         response, 2'(expected)));
+        if (expected != -2 && response != 2'(expected)) begin
+          if (row != "")
+            fail($sformatf("%s: response %s, expected %s", row, response_name(response),
+                           response_name(2'(expected))));
+          else
+            fail($sformatf("write of %h with %h strobe %b: response %b, expected %b", address, data, strobe,
+                           response, 2'(expected)));
+        end
         if (my_overlaps == axi_overlaps && result.latency > 8)
           fail($sformatf("write of %h answered %0d axi_clk_out cycles after its last handshake", address,
                          result.latency));
@@ -1677,6 +1691,7 @@ module yamuna_ic_tb;
     reg_write(12'h28c, 32'h8765_4321, 4'b0110, 0, response, status);
     read_check(12'h28c);
     reg_write(12'h290, 32'h0, 4'hf, 0, response, status);
+    write_rules();
 
     // Second INVALIDATE while the first is busy
     begin
@@ -1875,6 +1890,216 @@ module yamuna_ic_tb;
       if (dma.requests_for(58'h7_0000_0000, -1, requests_before) != 0)
         fail($sformatf("fetch in region %0d with REGION_VALID clear made a DMA request", r));
     end
+  endtask
+
+  // WRITE RULES
+  // Every row of the table of write rules and error responses, with INVAL_BUSY clear and then held set.
+  // Core 8 misses in region 7 and the DMA fabric holds back beat 1 of that line, so the west spine stops
+  // in the middle of a line and the invalidation of region 14 cannot complete until the beat is released.
+  // Region 15 takes the writes of the RW rows, and its base stays above its limit, so it maps nothing.
+  // Each INVALIDATE that must be ignored names a region with a line resident in u_cluster_4, and that
+  // line must still hit once INVAL_BUSY has cleared.
+  localparam logic [11:0] RULE_BLOCK = 12'h100 + 12'(15 * 32);
+  localparam longint unsigned RULE_BLOCKER = 26'h0340f4;
+  localparam int RULE_CORE = 16;
+  localparam int RULE_REGION = 14;
+  localparam longint unsigned RULE_LINE = 26'h036008;
+
+  function automatic string register_name(logic [11:0] address);
+    string field;
+    address[1:0] = 2'b00;
+    case (address)
+      12'h000: return "ID";
+      12'h004: return "CTRL";
+      12'h008: return "STATUS";
+      12'h00c: return "INVALIDATE";
+      default: ;
+    endcase
+    if (address < 12'h100 || address >= 12'h300 || address[4:2] > 4)
+      return $sformatf("0x%03h outside the table", address);
+    case (address[4:2])
+      0: field = "REGION_BASE";
+      1: field = "REGION_LIMIT";
+      2: field = "REGION_HOST_LO";
+      3: field = "REGION_HOST_HI";
+      default: field = "REGION_VALID";
+    endcase
+    return $sformatf("%s[%0d]", field, (address - 12'h100) >> 5);
+  endfunction
+
+  function automatic bit is_region_register(logic [11:0] address);
+    return address >= 12'h100 && address < 12'h300 && address[4:2] <= 4;
+  endfunction
+
+  // Read compared with the register model. STATUS must show the domain on and the given INVAL_BUSY.
+  task automatic rule_read(string what, logic [11:0] address, bit busy);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0] response;
+    int status;
+    int expected_response;
+    longint accepted_at;
+    longint answered_at;
+    expected_response = model.read_register(address, expected);
+    reg_read(address, data, response, status, accepted_at, answered_at);
+    if (status != 0) begin
+      fail($sformatf("%s: read cancelled", what));
+      return;
+    end
+    if (response != 2'(expected_response))
+      fail($sformatf("%s: response %s, expected %s", what, response_name(response),
+                     response_name(2'(expected_response))));
+    if (address[11:2] == 10'h002) begin
+      check_status_fields(data);
+      if (data[2:0] != {busy, 2'b01})
+        fail($sformatf("%s: reads %h, expected HPU_ON 1, POWER_BUSY 0, INVAL_BUSY %0d", what, data, busy));
+    end
+    else if (data != expected)
+      fail($sformatf("%s: reads %h, expected %h", what, data, expected));
+  endtask
+
+  // One write row, then the written register, CTRL, STATUS and fields of regions 0 and 15 read back
+  task automatic rule_write(string row, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                            bit busy_after);
+    logic [1:0] response;
+    int status;
+    longint written;
+    logic [11:0] read_back[$];
+    written = cycle_now;
+    reg_write(address, data, strobe, -1, response, status, row);
+    if (status != 0) begin
+      fail($sformatf("%s: write cancelled", row));
+      return;
+    end
+
+    // An accepted invalidation is followed as invalidate() does
+    if (address[11:2] == 10'h003 && strobe[0] && response == 2'b00) begin
+      inval_outstanding = 1;
+      inval_region = data[3:0];
+      inval_written = written;
+      model.invalidation_written(written);
+    end
+
+    read_back = {12'h004, 12'h008, 12'h100, RULE_BLOCK, RULE_BLOCK + 12'h010};
+    if (is_region_register(address) && address != RULE_BLOCK && address != RULE_BLOCK + 12'h010)
+      read_back.push_front(address);
+    foreach (read_back[i])
+      rule_read($sformatf("%s: %s afterwards", row, register_name(read_back[i])), read_back[i], busy_after);
+  endtask
+
+  // Rows of one INVAL_BUSY state, all but the INVALIDATE that starts an invalidation
+  task automatic rule_rows(bit busy, int ignored_region[3]);
+    string held;
+    logic [11:0] outside[5];
+    held = $sformatf("INVAL_BUSY=%0d", busy);
+    outside = '{12'h010, 12'h0fc, RULE_BLOCK + 12'h014, 12'h300, 12'hffc};
+
+    // Reads
+    for (int a = 0; a < 16; a += 4)
+      rule_read($sformatf("write rules: read of %s, %s", register_name(12'(a)), held), 12'(a), busy);
+    for (int f = 0; f < 5; f++)
+      rule_read($sformatf("write rules: read of %s, %s", register_name(RULE_BLOCK + 12'(4 * f)), held),
+                RULE_BLOCK + 12'(4 * f), busy);
+    foreach (outside[i])
+      rule_read($sformatf("write rules: read of %s, %s", register_name(outside[i]), held), outside[i], busy);
+
+    // RW registers, lane by lane
+    rule_write($sformatf("write rules: %s, wstrb=%b, %s", register_name(RULE_BLOCK), busy ? 4'b1010 : 4'b0101,
+                         held), RULE_BLOCK, busy ? 32'h1234_5678 : 32'hdead_beef, busy ? 4'b1010 : 4'b0101, busy);
+    rule_write($sformatf("write rules: %s, wstrb=%b, %s", register_name(RULE_BLOCK + 12'h00c),
+                         busy ? 4'b1001 : 4'b0110, held),
+               RULE_BLOCK + 12'h00c, busy ? 32'hffff_ffff : 32'h8765_4321, busy ? 4'b1001 : 4'b0110, busy);
+    rule_write($sformatf("write rules: %s, wstrb=1110, %s", register_name(RULE_BLOCK + 12'h010), held),
+               RULE_BLOCK + 12'h010, busy ? 32'h0 : 32'hffff_ffff, 4'b1110, busy);
+    rule_write($sformatf("write rules: %s, wstrb=0001, %s", register_name(RULE_BLOCK + 12'h010), held),
+               RULE_BLOCK + 12'h010, busy ? 32'h0 : 32'hffff_ffff, 4'b0001, busy);
+    rule_write($sformatf("write rules: CTRL, wstrb=1111, %s", held), 12'h004, 32'hffff_ffff, 4'hf, busy);
+
+    // CTRL and INVALIDATE without lane 0
+    rule_write($sformatf("write rules: CTRL, wstrb[0]=0, %s", held), 12'h004, 32'h0, 4'b1110, busy);
+    rule_write($sformatf("write rules: INVALIDATE, wstrb[0]=0, %s", held), 12'h00c, 32'(ignored_region[busy]),
+               4'b1110, busy);
+    if (busy)
+      rule_write("write rules: INVALIDATE, wstrb[0]=1, INVAL_BUSY=1", 12'h00c, 32'(ignored_region[2]), 4'hf, 1);
+
+    // Read-only registers and offsets outside the table
+    rule_write($sformatf("write rules: write of ID, %s", held), 12'h000, 32'h1234_5678, 4'hf, busy);
+    rule_write($sformatf("write rules: write of STATUS, %s", held), 12'h008, busy ? 32'h0 : 32'hffff_ffff, 4'hf,
+               busy);
+    foreach (outside[i])
+      rule_write($sformatf("write rules: write of %s, %s", register_name(outside[i]), held), outside[i],
+                 32'hffff_ffff, 4'hf, busy);
+  endtask
+
+  task automatic write_rules();
+    int ignored_region[3];
+    longint unsigned ignored_line[3];
+    string ignored_row[3];
+    int requests_from;
+    longint unsigned blocker_host;
+    longint give_up;
+    longint held_from;
+    longint held_cycles;
+    logic [31:0] value;
+    longint answered_at;
+    ignored_region = '{4, 1, 2};
+    ignored_line = '{26'h031000, 26'h030004, 26'h03000c};
+    ignored_row = '{"write rules: INVALIDATE, wstrb[0]=0, INVAL_BUSY=0",
+                    "write rules: INVALIDATE, wstrb[0]=0, INVAL_BUSY=1",
+                    "write rules: INVALIDATE, wstrb[0]=1, INVAL_BUSY=1"};
+
+    // Resident lines in four sets of u_cluster_4
+    install_region(RULE_REGION, 26'h036000, 26'h03600f, 58'h7_4000_0000, 0);
+    for (int i = 0; i < 3; i++)
+      cores[RULE_CORE].push_word(word_address(ignored_line[i], 0));
+    cores[RULE_CORE].push_word(word_address(RULE_LINE, 0));
+    wait_cores_idle(2000, "write rules: resident lines");
+    wait_dma_idle(2000, "write rules: resident lines");
+    wait_cycles(40);
+    requests_from = dma.requests.size();
+
+    // West spine held in the middle of a line
+    blocker_host = model.current_host(RULE_BLOCKER);
+    dma.hold_beat_host = longint'(blocker_host);
+    cores[8].push_word(word_address(RULE_BLOCKER, 0));
+    give_up = cycle_now + 2000;
+    while (!dma.first_beat_taken.exists(blocker_host) && cycle_now < give_up)
+      @(posedge clk);
+    if (!dma.first_beat_taken.exists(blocker_host))
+      fail($sformatf("write rules: no DMA response for line %h, so the spine was not held", RULE_BLOCKER));
+    wait_cycles(16);
+
+    rule_rows(0, ignored_region);
+    rule_write("write rules: INVALIDATE, wstrb[0]=1, INVAL_BUSY=0", 12'h00c, 32'(RULE_REGION), 4'b0001, 1);
+    held_from = cycle_now;
+    read_status(value, answered_at);
+    if (!value[2])
+      fail("write rules: INVAL_BUSY not held set after the INVALIDATE, so the rows with INVAL_BUSY=1 were not run");
+    else begin
+      model.invalidation_held(1);
+      rule_rows(1, ignored_region);
+      model.invalidation_held(0);
+    end
+    held_cycles = cycle_now - held_from;
+    dma.hold_beat_host = -1;
+    wait_inval_done(4000);
+    wait_cores_idle(4000, "write rules: spine released");
+
+    // Only region 14 lost its lines
+    for (int i = 0; i < 3; i++)
+      cores[RULE_CORE].push_word(word_address(ignored_line[i], 1));
+    cores[RULE_CORE].push_word(word_address(RULE_LINE, 1));
+    wait_cores_idle(2000, "write rules: lines fetched again");
+    for (int i = 0; i < 3; i++)
+      if (dma.requests_for(model.current_host(ignored_line[i]), RULE_CORE / 4, requests_from) != 0)
+        fail($sformatf("%s: line %h of region %0d missed again in u_cluster_4, so the write started an invalidation",
+                       ignored_row[i], ignored_line[i], ignored_region[i]));
+    if (dma.requests_for(model.current_host(RULE_LINE), RULE_CORE / 4, requests_from) == 0)
+      fail($sformatf("write rules: INVALIDATE, wstrb[0]=1, INVAL_BUSY=0: line %h of region %0d still hit in u_cluster_4 after INVAL_BUSY cleared",
+                     RULE_LINE, RULE_REGION));
+    write_ok(RULE_BLOCK + 12'h010, 0);
+    $display("NOTE errors: write rules walked with INVAL_BUSY clear and with INVAL_BUSY held set for %0d cycles",
+             held_cycles);
   endtask
 
   // END OF THE ADDRESS SPACE

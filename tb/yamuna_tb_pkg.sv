@@ -123,6 +123,7 @@ package yamuna_tb_pkg;
     longint dma_error_time[longint unsigned];
     longint last_inval_write;
     longint last_inval_seen_done;
+    int inval_busy;                 // INVAL_BUSY as the bench knows it: 0, 1, or -1 for either
 
     function new();
       snapshots = {};
@@ -151,6 +152,7 @@ package yamuna_tb_pkg;
       dma_error_time.delete();
       last_inval_write = -NEVER;
       last_inval_seen_done = -NEVER;
+      inval_busy = 0;
     endfunction
 
     function void add_snapshot(int r, longint now);
@@ -169,7 +171,8 @@ package yamuna_tb_pkg;
     endfunction
 
     // Register write as the interface specification's table of write rules gives it. Returns the
-    // expected response (0 OKAY, 2 SLVERR) for every register but INVALIDATE, which the caller judges.
+    // expected response: 0 OKAY, 2 SLVERR, or -2 for either, which only an INVALIDATE with lane 0 gets
+    // while INVAL_BUSY may clear at any time.
     function int write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
                                 longint now, output int changed_region, output int old_snapshot);
       logic [31:0] mask;
@@ -189,8 +192,11 @@ package yamuna_tb_pkg;
       end
       if (address == 12'h000 || address == 12'h008)
         return 2;
-      if (address == 12'h00c)
-        return 0;
+      if (address == 12'h00c) begin
+        if (!strobe[0])
+          return 0;
+        return inval_busy == 0 ? 0 : inval_busy == 1 ? 2 : -2;
+      end
       if (address < 12'h100 || address >= 12'h300)
         return 2;
       r = (address - 12'h100) >> 5;
@@ -283,6 +289,12 @@ package yamuna_tb_pkg;
     // INVALIDATION AND POWER
     function void invalidation_written(longint now);
       last_inval_write = now;
+      inval_busy = -1;
+    endfunction
+
+    // The bench holds an invalidation back and has read INVAL_BUSY set
+    function void invalidation_held(bit held);
+      inval_busy = held ? 1 : -1;
     endfunction
 
     function void invalidation_done(int r, longint written, longint seen);
@@ -290,6 +302,7 @@ package yamuna_tb_pkg;
         if (snapshots[i].region == r && snapshots[i].superseded <= written && snapshots[i].removed > seen)
           snapshots[i].removed = seen;
       last_inval_seen_done = seen;
+      inval_busy = 0;
     endfunction
 
     function void powered_off(longint seen);
