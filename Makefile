@@ -89,6 +89,27 @@ scan-sim-fault: $(CHECKS_BUILD)/cells/copied
 	scripts/scan_fault.sh $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_BUILD)/yamuna_ic_fault/yamuna_ic.v 5
 	$(call scan_fault,$(SCAN_BUILD)/yamuna_ic_fault,yamuna_ic_scan_tb,$(SCAN_BUILD)/yamuna_ic_fault/yamuna_ic.v $(SCAN_CLUSTER_NETLIST),$(SCAN_TOP_ARGS))
 
+# TESTBENCH ON THE ROUTED NETLISTS
+# One run of the top-level testbench on the top as handed over with its routed partitions, in four states
+# without timing. The bench holds the scan inputs at 0. BENCH_TEST names the run, as its +test plusarg.
+BENCH_BUILD := build/bench_netlist
+BENCH_TOP_NETLIST ?= $(ECO1_BUILD)/6_final.v
+BENCH_CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/6_final.v
+BENCH_FILES := tb/yamuna_tb_pkg.sv tb/axil_master.sv tb/yamuna_ic_tb.sv
+BENCH_TEST ?= errors
+BENCH_SEED ?= 1
+
+.PHONY: bench-netlist
+
+bench-netlist: $(CHECKS_BUILD)/cells/copied
+	$(call require,$(BENCH_TOP_NETLIST) $(BENCH_CLUSTER_NETLIST))
+	@mkdir -p $(BENCH_BUILD)
+	@printf '%s\n' $(BENCH_TOP_NETLIST) $(BENCH_CLUSTER_NETLIST) $(SRAM_MODELS) $(KIT_RVT_MODELS) \
+	    $(wildcard $(CHECKS_BUILD)/cells/*.v) $(BENCH_FILES) > $(BENCH_BUILD)/files.f
+	set -o pipefail; $(call netlist_simulation,$(BENCH_BUILD)/files.f,yamuna_ic_tb,$(BENCH_SEED)) \
+	    +test=$(BENCH_TEST) +seed=$(BENCH_SEED) 2>&1 | tee $(BENCH_BUILD)/$(BENCH_TEST).log
+	@grep -q '^BENCH PASS' $(BENCH_BUILD)/$(BENCH_TEST).log
+
 # FLAT TIMING
 # The top as handed over, after its ECO, is timed with the partition's routed netlist and parasitics in each
 # of its instances, in every mode of the top at the slow and fast corners. A failing case keeps its report
