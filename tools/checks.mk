@@ -228,8 +228,9 @@ reset-sim-random-netlist-fault:
 	$(call reset_random_fault_verdict,$(RESET_RANDOM_NETLIST_FAULT)/runs.log,the random-start runs on the routed netlists)
 
 # RESETS DURING A TRANSFER BETWEEN THE CLOCKS
-# Each reset alone and both together, at their minimum lengths, starting in each core clock cycle of five
-# AXI4-Lite transfers into the core domain. The netlist run takes the routed top with its routed partitions.
+# Each reset alone and both together, at their minimum lengths, starting in each core clock cycle of twelve
+# AXI4-Lite transfers into the core domain, and three transfers first presented during each reset. The netlist
+# run takes the routed top with its routed partitions.
 CROSSING_BENCH := tests/reset/reset_crossing_tb.sv
 CROSSING_SIM = nice $(SIMULATOR) sim --threads $(CHECK_THREADS) -nospecify --top reset_crossing_tb
 
