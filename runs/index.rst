@@ -568,6 +568,16 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - n/a
      - 162 of 162 cases pass on both, in 1.0 s and 19 s; random starts 9 of 9 pass on the routed netlists in
        9 min 24 s; both faulty copies fail
+   * - reset-crossing-2 (reset-crossing)
+     - d2e6dec
+     - the crossing bench with requests presented during each reset, a write and a read at once, CTRL writes
+       and late ready, on the RTL of release 1.1, the patched RTL and ECO 1's routed netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 561 of 561 cases pass on each, in 0.84 s, 0.92 s and 36.6 s; the faulty copy fails
    * - eco1-axi-hold (eco1-axi-hold)
      - 565990b
      - ECO 1 on the released top: delay cells on the AXI4-Lite outputs, incremental route, views

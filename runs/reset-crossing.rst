@@ -215,16 +215,145 @@ Findings and weaknesses
   reset reaches it), the configuration registers' response without its reset, the AXI4-Lite side seeing
   the core reset two cycles later, and the AXI4-Lite reset not clearing the request to the core domain.
 - Every transfer is accepted before the ready outputs fall, except the late write data. A request first
-  presented while a reset is already in progress is not among the cases.
+  presented while a reset is already in progress is not among the cases (added in reset-crossing-2).
 - The master takes every response one cycle after it is presented. Other ready delays, a read and a
-  write at once, CTRL writes and the other region registers are not among the cases.
+  write at once and CTRL writes are not among the cases (added in reset-crossing-2), nor the other region
+  registers.
 - The netlist runs have no timing, as in every simulation of the project.
+
+Added cases (reset-crossing-2)
+------------------------------
+
+The master now runs its write side (``aw``, ``w``, ``b``) and its read side (``ar``, ``r``) as two
+independent accesses, and each access can delay its valid outputs or its ready output. The five
+transfers above run as before, and their 162 cases print the same case lines as in the first run. Seven
+transfers were added, each with every reset starting in each of its core clock cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - transfer
+     - cycles
+     - what it adds
+   * - write of REGION_BASE[5], data two ``axi_clk_out`` cycles before the address
+     - 14
+     - ``axi_wvalid`` ahead of ``axi_awvalid``
+   * - write of REGION_BASE[5], ``axi_bready`` four cycles after ``axi_bvalid``
+     - 16
+     - a write response held through the reset's fall
+   * - read of REGION_BASE[5], ``axi_rready`` four cycles after ``axi_rvalid``
+     - 16
+     - a read response held through the reset's fall
+   * - write and read of REGION_BASE[5] in the same cycle
+     - 14
+     - two accesses waiting at once, served alternately
+   * - the same, ``axi_arvalid`` one cycle after the write's valids
+     - 14
+     - the read arriving while the write is in flight
+   * - write of CTRL with HPU_ENABLE = 0, partitions on
+     - 10
+     - a power-down started by the write
+   * - write of CTRL with HPU_ENABLE = 1, partitions off
+     - 10
+     - a power-up started by the write
+
+That gives 148 cycles and 444 cases. A further 117 cases present a write of REGION_BASE[5], a read of
+REGION_BASE[5] or a write of CTRL with HPU_ENABLE = 1 for the first time during a reset, in each
+``axi_clk_out`` cycle from the fall of ``rst_n`` (21 cycles), from the rise of ``rst_axi_n`` (5 cycles), or
+from the rise of ``rst_axi_n`` while ``rst_n`` of both together is still low (13 cycles), up to the first
+cycle after the reset's window. The master is reset with ``rst_axi_n``, so it presents nothing while that
+reset is low.
+
+The checks are those of the first run, applied to each access, with these additions taken from the
+interface specification's sections Resets, AXI4-Lite interface and Power sequencing:
+
+- a request held off by a reset is accepted by the first edge after the reset's window and answered as
+  without a reset. A read then returns the value after the reset (the old value after ``rst_axi_n`` alone,
+  0 after ``rst_n``);
+- a read beside a write may return the old or the new value, since the specification leaves the order
+  free. A write that ``rst_axi_n`` cancelled after both handshakes may or may not act, and CTRL is then
+  read to learn which;
+- after a CTRL write the power state follows the HPU_ENABLE that is read back. Without a reset,
+  ``hpu_power_req`` is low 16 ``clk`` cycles after the write's response, or high 8 cycles after it, and
+  STATUS reaches 0 or ``00003f01``. Where ``rst_axi_n`` alone left HPU_ENABLE as it was, ``hpu_power_req``
+  must keep its level through the whole case;
+- the response bound of 8 ``axi_clk_out`` cycles is not applied to the two accesses of a pair, because it
+  holds only without another access waiting.
+
+Outcomes of the added cases on ECO 1's netlist, the same on every design below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - outcome
+     - cases
+   * - transfers presented during a reset, accepted after it and answered normally
+     - 117 of 117
+   * - CTRL writes cancelled by ``rst_axi_n`` alone after both handshakes, HPU_ENABLE changed
+     - 16 of 16
+   * - same-cycle write and read, write cancelled by ``rst_axi_n`` alone after both handshakes, write acted
+     - 10 of 12
+   * - late-ready transfers answered OKAY with ``rst_n`` alone, each response held unchanged until taken
+     - 26 (13 write, 13 read)
+
+The two same-cycle writes that did not act are the first cancelled writes in these runs that left the old
+value, which the specification allows. In each of them the read was served first and the write still
+waited in the AXI4-Lite interface when ``rst_axi_n`` fell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - run
+     - time
+     - result
+   * - reset-crossing-2 on the RTL of release 1.1 (``make reset-crossing-sim-rtl``)
+     - 0.84 s
+     - CROSSING PASS, 561 of 561
+   * - reset-crossing-2 on the RTL with the INVALIDATE patch of ECO 2 (``RTL_SOURCES`` with a patched copy of
+       ``config_regs.sv``)
+     - 0.92 s
+     - CROSSING PASS, 561 of 561
+   * - reset-crossing-2 on ECO 1's routed top with the routed partitions (``make reset-crossing-sim-netlist``)
+     - 36.6 s
+     - CROSSING PASS, 561 of 561
+   * - reset-crossing-2, ``make reset-crossing-sim-fault``
+     - 0.81 s
+     - faulty copy fails (FAULT PASS)
+
+The runs were made at commit d2e6dec, on the top ``6_final.v`` of ECO 1 (md5 279f46bb) and the partition
+``6_final.v`` (md5 dd251464), with two simulator threads. The three designs print the same 561 case lines.
+The patch changes only a write of INVALIDATE with ``axi_wstrb[0]`` = 0, which no case makes, so the same
+result was expected there. On the same machine within the same hour, the bench as it was before took
+13.5 s on the netlists, so the added cases take about 2.7 times as long. The machine's load average was 7
+to 9 during the netlist run, which makes these times approximate.
+
+The faulty copy of the AXI4-Lite interface now also fails 10 of the added cases, among them::
+
+    CROSSING ERROR 24711837 write REGION_BASE, data early, rst_n in cycle 5: REGION_BASE[5] reads 020029c0 with 00 after the reset, expected 00000000
+    CROSSING ERROR 30076125 write REGION_BASE, bready late, rst_n in cycle 1: REGION_BASE[5] reads 02003340 with 00 after the reset, expected 00000000
+    CROSSING ERROR 60820701 write CTRL 1, rst_n in cycle 1: CTRL reads 00000001 with 00 after the reset, expected 00000000
+
+A second faulty copy was tried as a probe, outside the make targets. Its ready outputs follow the core
+reset one cycle early, so that a request held off by ``rst_n`` would be taken while the core domain is
+still in reset. It stalls the interface at the first ``rst_n`` case and both the old and the new bench end
+in a time-out, so it shows nothing about the cases presented during a reset. No fault aimed at those cases
+alone has been run.
 
 Not run
 -------
 
 - The crossing bench on the synthesized netlists, and from a random start.
+- A fault that only the requests presented during a reset would find.
+- Writes of INVALIDATE or CTRL with ``axi_wstrb[0]`` = 0, and with it the one case that the INVALIDATE patch
+  changes.
+- Writes and reads of the other region registers, and pairs of a write and a read of different registers.
+- A read presented before the write, ready held low for other lengths than 1 and 4 cycles, and ready raised
+  before the response.
+- The bench in the Verilator build that sign-off uses for the main testbench.
 
-Both new checks have since run in the release run (release-1-1) on ECO 1's netlist with the six routed
-partitions, and passed there. ``make ci`` runs the crossing bench on the RTL and the routed netlists, but
-not the random starts on the netlists, which take about 10 minutes.
+The first two checks have since run in the release run (release-1-1) on ECO 1's netlist with the six
+routed partitions, and passed there. ``make ci`` runs the crossing bench on the RTL and the routed netlists,
+but not the random starts on the netlists, which take about 10 minutes.
