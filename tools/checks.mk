@@ -87,7 +87,10 @@ KIT_RVT_MODELS = $(foreach group,SEQ SIMPLE INVBUF AO OA,$(wildcard $(KIT_CELL_M
 SRAM_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeram_32x46.v
 RESET_BENCH := tests/reset/reset_x_tb.sv
 RESET_SIM = nice $(SIMULATOR) sim --threads $(CHECK_THREADS) -nospecify --top reset_x_tb
-RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' rtl/yamuna_ic.f)
+
+# The RTL under check: the released files, or the list in which ECO 2's patched copies replace them
+CHECK_FILE_LIST ?= rtl/yamuna_ic.f
+RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(CHECK_FILE_LIST))
 
 # The kit has Verilog models of its RVT cells only. The LVT and SLVT cells have the same function, so
 # run-time copies with the module names renamed serve for them.
