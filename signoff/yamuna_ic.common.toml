@@ -1,5 +1,3 @@
-design = "designs/yamuna_ic.json"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/yamuna_ic_func.sdc"]

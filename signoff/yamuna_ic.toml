@@ -1,5 +1,7 @@
 include = ["signoff/yamuna_ic.limits.toml", "signoff/yamuna_ic.sources.toml", "signoff/yamuna_ic.common.toml"]
 
+design = "designs/yamuna_ic.json"
+
 [files]
 synth = "build/yamuna_ic/1_synth.v"
 def = "build/yamuna_ic/6_final.def"

@@ -1,6 +1,8 @@
 include = ["signoff/yamuna_ic.limits.toml", "signoff/yamuna_ic.sources.toml", "signoff/yamuna_ic.common.toml"]
 
 # ECO 1 on the released top: delay cells on the AXI4-Lite output paths, for hold against the top's timing view
+design = "designs/yamuna_ic.json"
+
 [files]
 synth = "build/yamuna_ic/1_synth.v"
 def = "build/yamuna_ic_eco1/6_final.def"
