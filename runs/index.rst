@@ -510,6 +510,12 @@ the sign-off command. Area is the placed cell area of the level, macros included
    * - fetch-clock-reference (clock-insertion)
      - 271faa7
      - clock arrival at each partition's fetch-port registers, flat, on the layouts of yamuna-ic-outline-2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 405 registers a partition; mean late arrival 717.1 to 751.0 ps (slow), 387.8 to 417.0 ps (fast)
    * - reset-crossing
      - 3c496ba
      - resets in each cycle of five AXI4-Lite transfers, on the RTL and the routed netlists; random-start resets
@@ -519,7 +525,8 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - n/a
      - n/a
      - n/a
-     - 405 registers a partition; mean late arrival 717.1 to 751.0 ps (slow), 387.8 to 417.0 ps (fast)
+     - 162 of 162 cases pass on both, in 1.0 s and 19 s; random starts 9 of 9 pass on the routed netlists in
+       9 min 24 s; both faulty copies fail
    * - flat-timing-block (flat-timing)
      - 44fbd53
      - flat timing of the functional modes with the fetch budgets from the mean over every register
