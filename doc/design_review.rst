@@ -252,3 +252,28 @@ specification.
      - The command also kills every transfer that has not yet delivered a row, whose region is not yet
        known. The hit is discarded and looked up again.
      - The Murphi pipeline model (``make model``). Bench run ``+test=inval``.
+
+One deviation from the interface specification was found after release 1.1, by a directed probe of the
+reset crossing runs. It changes no architecture, so it had no second review. ECO 2 fixes it in the top as
+handed over, and the RTL of releases 1.0 and 1.1 keeps it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The driver writes INVALIDATE with ``axi_wstrb[0]`` = 0 while INVAL_BUSY is 1. The write has no
+       effect, as the write rules give, but it is answered SLVERR where they give OKAY, because
+       ``config_regs`` tests INVAL_BUSY before the strobe. A driver that retries such a write reads the
+       SLVERR as a failed install.
+     - minor
+     - The strobe is tested first (ECO 2, a patch of the RTL applied by the ECO's build, and a functional
+       ECO on ECO 1's routed top).
+     - Bench run ``+test=errors``, which walks every row of the write rules with INVAL_BUSY clear and
+       held set. It fails on release 1.1's RTL and ECO 1's netlist on this row alone, and passes on
+       ECO 2's RTL and routed netlist.

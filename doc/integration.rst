@@ -16,10 +16,11 @@ timing views below). Each folder holds a generated ``MANIFEST.tsv``, which lists
 corner or mode, its SHA-256, the stage run that wrote it and the commit whose sources built it. Two
 builds of one commit give the same manifest.
 
-The top is handed over as ECO 1 left it (``build/yamuna_ic_eco1``): the released routed top with delay
-cells on its AXI4-Lite output paths, which give those outputs hold margin against the top's own timing
-view (see Using the timing views below). Every view of the top comes from that database. The partition is
-handed over as released.
+The top is handed over as ECO 2 left it (``build/yamuna_ic_eco2``). ECO 1 put delay cells on the released
+routed top's AXI4-Lite output paths, which give those outputs hold margin against the top's own timing
+view (see Using the timing views below). ECO 2 then changed three gates of that layout, so that a write
+of INVALIDATE without byte lane 0 is answered as the interface specification gives (see Known deviation in
+releases 1.0 and 1.1 below). Every view of the top comes from ECO 2's database. The partition is handed over as released.
 
 .. list-table::
    :header-rows: 1
@@ -320,12 +321,12 @@ In the routed netlist a partition's ``scan_out`` is unknown after a power-up unt
 each chain is written. It passes the open clamps into the scan inputs of the next partition and of the
 top's own segments, which take it only in scan shift, and the block's ``scan_out`` ports stay known.
 
-Known deviation from the interface specification
-------------------------------------------------
+Known deviation in releases 1.0 and 1.1
+---------------------------------------
 
-A write of INVALIDATE with ``axi_wstrb[0]`` = 0 while INVAL_BUSY is 1 is answered SLVERR. The interface
-specification's write rules check the strobe first and give OKAY with no change. In both cases the write
-has no effect, so only the response differs. A driver that always writes INVALIDATE with ``axi_wstrb[0]``
-= 1, or that waits for INVAL_BUSY to clear, never sees it. The RTL of releases 1.0 and 1.1 behaves so
-(``config_regs.sv`` tests INVAL_BUSY before the strobe). It was found by a directed probe during the reset
-crossing runs (run reset-crossing), and no bench run checks it.
+In the hand-offs of releases 1.0 and 1.1, a write of INVALIDATE with ``axi_wstrb[0]`` = 0 while INVAL_BUSY
+is 1 is answered SLVERR. The interface specification's write rules check the strobe first and give OKAY
+with no change. In both cases the write has no effect, so only the response differs. A driver that always
+writes INVALIDATE with ``axi_wstrb[0]`` = 1, or that waits for INVAL_BUSY to clear, never sees it. Their
+RTL tests INVAL_BUSY before the strobe (``config_regs.sv``). Release 1.2 is handed over from ECO 2, which
+answers OKAY, and the bench run ``+test=errors`` checks every row of the write rules on it.
