@@ -46,3 +46,19 @@ yamuna_ic_eco1,setup_slack_ns,0.012955
 yamuna_ic_eco1,synth_cells,26715
 yamuna_ic_eco1,timed_endpoints,61930
 yamuna_ic_eco1,wire_length_um,475027
+yamuna_ic_eco2,bench_bank_hit_cycles,7
+yamuna_ic_eco2,bench_lb_hit_cycles,3
+yamuna_ic_eco2,bench_sustained_ipc,1
+yamuna_ic_eco2,cell_area_um2,6276.62
+yamuna_ic_eco2,core_area_um2,172274
+yamuna_ic_eco2,die_area_um2,174797
+yamuna_ic_eco2,excepted_endpoints,258
+yamuna_ic_eco2,exceptions,9
+yamuna_ic_eco2,hold_slack_ns,0.009409
+yamuna_ic_eco2,max_delays_ns,0.833
+yamuna_ic_eco2,period_ns,0.833
+yamuna_ic_eco2,power_mw,141.437
+yamuna_ic_eco2,setup_slack_ns,0.012792
+yamuna_ic_eco2,synth_cells,26666
+yamuna_ic_eco2,timed_endpoints,61930
+yamuna_ic_eco2,wire_length_um,475342

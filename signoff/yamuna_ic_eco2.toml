@@ -21,3 +21,5 @@ reason = "the patch: response_error's next state follows the changed RTL, and th
 name = "eco2_patch_left_out"
 build = "tests/faults/eco2_patch_left_out.sh"
 fails = "equiv"
+needs = ["build/yamuna_ic_eco1/6_final.def", "build/yamuna_ic_eco1/6_final.v", "build/yamuna_ic_eco2/1_synth.v",
+  "build/cluster/cluster_*.lib", "build/cluster/cluster.lef"]
