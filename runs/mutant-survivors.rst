@@ -7,6 +7,9 @@ specification, and each was either proved equal to the RTL or kept with the reas
 see it. Four are proved. The other four change only an order or a timing that the specification leaves
 free, so no bench case was added for them.
 
+On ECO 2's changed RTL the command drew the same mutants and kept top 2 as a survivor in place of top 3
+(run yamuna-ic-eco2-1). Top 2 is proved by its condition, as the table gives.
+
 Survivors and outcomes
 ----------------------
 
@@ -17,6 +20,17 @@ Survivors and outcomes
    * - survivor
      - what it changes
      - outcome
+   * - top 2
+     - ``miss_unit.sv:354`` in ``u_cluster_5``: a refill transfer of the region being invalidated no longer
+       marks its own slot killed (``refill_good`` stuck at 0 in ``inval_valid && refill_good``). The
+       sign-off command proved it equal in release 1.1's runs and left it as a survivor in yamuna-ic-eco2-1,
+       on ECO 2's changed RTL, with the same draw.
+     - Proved by its condition at the refill engine's ports (mutant-proof-refill_engine_top_2, 6 s). The
+       changed line acts only when ``refill_valid`` and ``inval_valid`` meet at the partition. Each spine's
+       sender chooses an invalidation or a transfer in a cycle, never both, and the spine stages only delay
+       and reset the two bits together, so they never meet. At the partition's ports alone the mutant is not
+       equal (the miter fails in frame 4 with both inputs free). A copy of the watch whose condition is a
+       west spine transfer alone fails in frame 5, as it must.
    * - top 3
      - ``refill_engine.sv:345``: the compare of the east beat FIFO's head ID with entry 1 is stuck at 0, so
        that FIFO never frees entry 1 or marks it bad.

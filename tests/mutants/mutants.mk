@@ -60,6 +60,7 @@ endef
 
 # The condition of a watch, as an AIGER file with its one output bad: $(1) case, $(2) unit
 MUTANT_SIGNALS_refill_engine_top_3 := fifo_valid head_id line_free line_set_bad
+MUTANT_SIGNALS_refill_engine_top_2 := spine_target spine_inval
 
 define mutant_watch
 read_slang --top $(2) $(MUTANT_FILES_$(2))
