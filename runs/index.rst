@@ -658,6 +658,65 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - passed in 23 min 9 s, machine otherwise idle
+   * - bench3-rtl (eco2-invalidate)
+     - 62a97a8
+     - bench with the write-rules walk, on release 1.1's RTL and, by ``make bench-netlist``, on ECO 1's
+       routed netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - errors run fails on one row, INVALIDATE with ``axi_wstrb[0]`` = 0 while INVAL_BUSY = 1, on both; 12 of
+       12 pass on the patched RTL
+   * - eco2-frozen-1 and -2 (eco2-invalidate)
+     - 7efcfc3
+     - ECO 2 stage on ECO 1's database, then the frozen check
+     - as ECO 1
+     - n/a
+     - as ECO 1
+     - 0
+     - 0 router
+     - 3 gates added, 3 removed, 16 nets routed again; frozen failed on ``except = eco2_*``, then 8 of 8
+       with the changed register and the removed gates excepted
+   * - checks-eco2-1 (eco2-invalidate)
+     - 7efcfc3
+     - every project check on ECO 2's routed netlist and changed RTL
+     - +11.6 (flat)
+     - n/a
+     - +9.4 (flat)
+     - n/a
+     - n/a
+     - all pass in 10 min 35 s; crossing 561 of 561; AXI4-Lite hold against the view +44.3 (slow), +16.7
+       (fast)
+   * - yamuna-ic-eco2-1 (eco2-invalidate)
+     - 7efcfc3
+     - whole sign-off of ECO 2, ``--record``
+     - +12.8 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - 30 checks pass, faults failed on the fault's own build (files missing from the copy); 174,797 um2
+       die, 141.44 mW
+   * - yamuna-ic-eco2-faults (eco2-invalidate)
+     - 67014a7
+     - the fault with its needs listed, ``--only faults``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 of 1 caught by equiv: only ``u_config_regs.response_error``'s next state differs
+   * - mutant-proof-refill_engine_top_2 (mutant-survivors)
+     - 59b4914
+     - proof of top survivor 2 by its condition at the refill engine's ports
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - proved in 6 s; the partition-port miter fails in frame 4, a weakened watch in frame 5
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

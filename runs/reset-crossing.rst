@@ -336,6 +336,10 @@ The faulty copy of the AXI4-Lite interface now also fails 10 of the added cases,
     CROSSING ERROR 30076125 write REGION_BASE, bready late, rst_n in cycle 1: REGION_BASE[5] reads 02003340 with 00 after the reset, expected 00000000
     CROSSING ERROR 60820701 write CTRL 1, rst_n in cycle 1: CTRL reads 00000001 with 00 after the reset, expected 00000000
 
+On ECO 2, the crossing bench ran again on the changed RTL and on ECO 2's routed top with the six routed
+partitions (checks-eco2-1, ``make reset-crossing-sim`` with ``CHECK_FILE_LIST`` set to ECO 2's file list,
+commit 7efcfc3), and ended ``CROSSING PASS 561 cases`` on both, with the same outcome lines as on ECO 1.
+
 A second faulty copy was tried as a probe, outside the make targets. Its ready outputs follow the core
 reset one cycle early, so that a request held off by ``rst_n`` would be taken while the core domain is
 still in reset. It stalls the interface at the first ``rst_n`` case and both the old and the new bench end
