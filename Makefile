@@ -268,6 +268,9 @@ signoff: signoff-cluster signoff-yamuna_ic_eco2 yamuna_ic_eco2-rtl flat-timing s
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 
+# The partition's bench runs inside the top as handed over, whose RTL is ECO 2's
+signoff-cluster: yamuna_ic_eco2-rtl
+
 signoff-cluster signoff-yamuna_ic signoff-yamuna_ic_eco1 signoff-yamuna_ic_eco2: signoff-%: %
 	@mkdir -p build/signoff
 	set -o pipefail; $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$* | tee build/signoff/$*.log
@@ -292,11 +295,12 @@ endef
 # The top's function checks run on the top as handed over, whose RTL is release 1.1's with ECO 2's patch.
 .PHONY: ci ci-function ci-function-cluster ci-function-yamuna_ic_eco2 ci-layout ci-cluster ci-yamuna_ic
 ci:
+	$(MAKE) yamuna_ic_eco2-rtl
 	$(MAKE) -j 3 --output-sync=target ci-function-cluster ci-function-yamuna_ic_eco2 ci-layout
 
 ci-function: ci-function-cluster ci-function-yamuna_ic_eco2
 
-ci-function-yamuna_ic_eco2: yamuna_ic_eco2-rtl
+ci-function-cluster ci-function-yamuna_ic_eco2: yamuna_ic_eco2-rtl
 
 ci-function-cluster ci-function-yamuna_ic_eco2: ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$*.ci
@@ -307,7 +311,7 @@ ci-layout:
 	$(MAKE) -j1 ci-cluster
 	$(MAKE) -j1 ci-yamuna_ic
 
-ci-cluster: cluster cluster-final-equivalence
+ci-cluster: cluster cluster-final-equivalence yamuna_ic_eco2-rtl
 	python3 scripts/check_flow_results.py --level cluster \
 	    --timing $(CLUSTER_BUILD)/reports/6_final_func.txt $(CLUSTER_BUILD)/reports/6_final_scan_shift.txt \
 	    --drc $(CLUSTER_BUILD)/reports/6_final_drc.rpt

@@ -208,10 +208,11 @@ cluster-check-routed: $(CLUSTER_BUILD)/6_final.def
 	env $(CLUSTER_ENV) $(CLUSTER_FLOORPLAN_SETTINGS) $(CLUSTER_PLACE_SETTINGS) CHECK_STAGE=routed CHECK_DEF=$(CHECK_ROUTED_DEF) \
 	    $(VIEWER_RUN) scripts/check_floorplan.tcl
 
-cluster-early: $(CLUSTER_BUILD)/4_place.def $(CLUSTER_SIGNOFF_LIBS)
+# The partition's bench runs inside the top as handed over, so its design file names ECO 2's RTL copy
+cluster-early: $(CLUSTER_BUILD)/4_place.def $(CLUSTER_SIGNOFF_LIBS) yamuna_ic_eco2-rtl
 	$(SIGNOFF) run -j $(THREADS) signoff/cluster.toml --early $(CLUSTER_BUILD)/4_place.def --out build/signoff/cluster.early
 
-cluster-design:
+cluster-design: yamuna_ic_eco2-rtl
 	$(SIGNOFF) run -j $(THREADS) signoff/cluster.toml --only lock,design
 
 clean-cluster:
