@@ -55,3 +55,10 @@ passed in 22 min 54 s.
 
 ci-run-15 (a75ae35), after the random-start runs were given one shared loop, passed on a clean clone of
 an otherwise idle machine in 23 min 9 s.
+
+ci-run-16 (b6fb815) adds ECO 2: the top's function checks run on its changed RTL, and the layout job
+builds ECO 2 on ECO 1, proves its netlist against the changed RTL, reads its router report and AXI4-Lite
+slack, runs its frozen check (8 of 8), runs the project's checks on its netlist and the changed RTL, and
+the errors run on its routed netlist (``make bench-netlist``). It passed in 29 min 0 s on a clean clone
+with an empty home folder, while release 1.2's run used eight cores beside it. It was not timed on an
+idle machine.

@@ -717,6 +717,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - n/a
      - n/a
      - proved in 6 s; the partition-port miter fails in frame 4, a weakened watch in frame 5
+   * - ci-run-16 (ci-time)
+     - b6fb815
+     - CI with ECO 2 on a clean clone, release 1.2's run beside it
+     - as yamuna-ic-eco2-1
+     - 0
+     - as yamuna-ic-eco2-1
+     - 0
+     - 0 router
+     - passed in 29 min 0 s
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
