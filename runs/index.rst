@@ -726,6 +726,17 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - passed in 29 min 0 s
+   * - release-1-2 (release-1-2)
+     - b6fb815
+     - ``make release SIGNOFF_JOBS=8`` on a clean clone: partition and ECO 2 signed off with the release
+       bars
+     - +6.9 partition, +12.8 ECO 2 (sign-off)
+     - 0
+     - +9.9 partition, +9.4 ECO 2 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - 87 min 57 s; faults 2 of 2 and 1 of 1; every project check passes; hand-off manifests equal to a
+       second build's
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

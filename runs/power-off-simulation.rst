@@ -154,7 +154,7 @@ run checks the outputs that its reset must hold low during the reset, the idle o
 an ID read after ``rst_axi_n`` alone, and the power-up after both.
 
 On the routed layouts of the new outline
----------------------------------------
+----------------------------------------
 
 The first run on the netlists of cluster-outline-2 and yamuna-ic-outline-2 (commit 063a716) failed in
 cycle 51, before the first drop::

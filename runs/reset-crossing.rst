@@ -1,5 +1,5 @@
 Resets during AXI4-Lite transfers, and random starts on the routed netlists
-==========================================================================
+===========================================================================
 
 Register accesses cross from ``axi_clk`` into the core clock domain as a four-phase handshake on related
 clocks. Until now the testbench's reset runs started a reset in twelve cycles of one write and one read of
