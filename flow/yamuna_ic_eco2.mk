@@ -8,7 +8,6 @@ ECO2_PATCHES := eco/eco2/config_regs.patch
 ECO2_RTL := $(ECO2_BUILD)/rtl
 ECO2_CHANGED_RTL := rtl/top/config_regs.sv
 ECO2_FILE_LIST := $(ECO2_RTL)/yamuna_ic.f
-ECO2_TOP_RTL = $(patsubst rtl/%,$(ECO2_RTL)/%,$(filter $(ECO2_CHANGED_RTL),$(TOP_RTL))) $(filter-out $(ECO2_CHANGED_RTL),$(TOP_RTL))
 ECO2_OWN_RTL = $(foreach file,$(TOP_OWN_RTL),$(if $(filter $(file),$(ECO2_CHANGED_RTL)),$(ECO2_RTL)/$(file:rtl/%=%),$(file)))
 ECO2_ENV = $(TOP_ENV) BUILD_DIR=$(ECO2_BUILD) FLOW_TOP=flow/yamuna_ic
 
