@@ -62,3 +62,6 @@ slack, runs its frozen check (8 of 8), runs the project's checks on its netlist 
 the errors run on its routed netlist (``make bench-netlist``). It passed in 29 min 0 s on a clean clone
 with an empty home folder, while release 1.2's run used eight cores beside it. It was not timed on an
 idle machine.
+
+ci-run-17 (ee0aa99), the same CI on a clean clone of release 1.2's records with the machine otherwise
+idle, passed in 25 min 33 s.

@@ -737,6 +737,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0 (sign-off DRC passes)
      - 87 min 57 s; faults 2 of 2 and 1 of 1; every project check passes; hand-off manifests equal to a
        second build's
+   * - ci-run-17 (ci-time)
+     - ee0aa99
+     - CI on a clean clone of release 1.2's records, machine otherwise idle
+     - as yamuna-ic-eco2-1
+     - 0
+     - as yamuna-ic-eco2-1
+     - 0
+     - 0 router
+     - passed in 25 min 33 s
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
