@@ -26,7 +26,7 @@ $(ECO1_BUILD)/lib/copied: $(TOP_BUILD)/lib/copied
 
 $(ECO1_BUILD)/6_final.md5: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final_fast.spef FORCE
 	$(call stamp,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final_fast.spef $(TOP_CLUSTER_FAST_LIB) \
-	    flow/yamuna_ic_eco1/axi_hold.tcl flow/yamuna_ic/corners.tcl flow/yamuna_ic/strip.tcl flow/common/kit.tcl $(TOP_SDC),$(ECO1_SETTINGS))
+	    flow/yamuna_ic_eco1/axi_hold.tcl flow/yamuna_ic/eco_room.tcl flow/yamuna_ic/corners.tcl flow/yamuna_ic/strip.tcl flow/common/kit.tcl $(TOP_SDC),$(ECO1_SETTINGS))
 
 $(ECO1_BUILD)/6_final.odb: $(ECO1_BUILD)/6_final.md5 $(ECO1_BUILD)/lib/copied
 	$(call eco1_stage,6_eco1,env $(ECO1_ENV) ECO_START=$(TOP_BUILD) ECO_SDC=$(TOP_SDC) $(ECO1_SETTINGS) \

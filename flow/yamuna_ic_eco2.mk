@@ -72,7 +72,7 @@ $(ECO2_BUILD)/eco2_cone.tcl: $(ECO2_BUILD)/1_synth.v $(ECO1_BUILD)/6_final.v scr
 
 $(ECO2_BUILD)/6_final.md5: $(ECO1_BUILD)/6_final.odb $(ECO1_BUILD)/6_final_slow.spef $(ECO2_BUILD)/eco2_cone.tcl FORCE
 	$(call stamp,$(ECO1_BUILD)/6_final.odb $(ECO1_BUILD)/6_final_slow.spef $(ECO2_BUILD)/eco2_cone.tcl $(TOP_CLUSTER_LIB) \
-	    flow/yamuna_ic_eco2/patch.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
+	    flow/yamuna_ic_eco2/patch.tcl flow/yamuna_ic/eco_room.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
 
 $(ECO2_BUILD)/6_final.odb: $(ECO2_BUILD)/6_final.md5 $(ECO2_BUILD)/lib/copied
 	$(call eco2_stage,6_eco2,env $(ECO2_ENV) ECO_START=$(ECO1_BUILD) ECO_SDC=$(TOP_SDC) ECO_CONE=$(ECO2_BUILD)/eco2_cone.tcl \
