@@ -801,6 +801,15 @@ module reset_crossing_tb;
     end
   end
 
+  // An access that the reset left alone ends OKAY, and a read returns the value after the reset
+  function automatic void expect_normal(int side, string label, string when, logic [31:0] after_value);
+    if (response[side] !== OKAY) begin
+      error($sformatf("%s %s answered %b", label, when, response[side]));
+    end else if (side != W && read_data !== after_value) begin
+      error($sformatf("read %s answered %h, expected %h", when, read_data, after_value));
+    end
+  endfunction
+
   // Outcome of one access of the case. before_value and other_value are the read data allowed for a read that ends
   // before the reset, after_value the data of a read that the reset held off. normal is set where the access must
   // act as without a reset.
@@ -819,11 +828,7 @@ module reset_crossing_tb;
       end else if (handshake_at[side] > core_rise) begin
         normal = 1'b1;
         outcome = "accepted after the reset";
-        if (response[side] !== OKAY) begin
-          error($sformatf("%s accepted after rst_n answered %b", label, response[side]));
-        end else if (!write && read_data !== after_value) begin
-          error($sformatf("read accepted after rst_n answered %h, expected %h", read_data, after_value));
-        end
+        expect_normal(side, label, "accepted after rst_n", after_value);
       end else if (accepted_at[side] > core_rise) begin
         // Address before the reset, data after it
         outcome = "SLVERR once its data was taken after the reset";
@@ -858,11 +863,7 @@ module reset_crossing_tb;
       end else begin
         normal = 1'b1;
         outcome = "accepted after the reset";
-        if (response[side] !== OKAY) begin
-          error($sformatf("%s presented after rst_axi_n rose answered %b", label, response[side]));
-        end else if (!write && read_data !== after_value) begin
-          error($sformatf("read presented after rst_axi_n rose answered %h, expected %h", read_data, after_value));
-        end
+        expect_normal(side, label, "presented after rst_axi_n rose", after_value);
       end
     end else begin
       // The master is reset with the interface and takes no response after rst_axi_n falls
