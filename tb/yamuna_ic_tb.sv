@@ -537,8 +537,10 @@ module yamuna_ic_tb;
       fail($sformatf("write of %h cancelled", address));
   endtask
 
-  // Read and compare with the register model (STATUS and INVALIDATE compare their fixed fields only)
-  task automatic read_check(logic [11:0] address);
+  // Read and compare with the register model (STATUS and INVALIDATE compare their fixed fields only). A label
+  // names the access in the messages, and busy, where given, is the INVAL_BUSY that STATUS must show with the
+  // domain on.
+  task automatic read_check(logic [11:0] address, input string what = "", input int busy = -1);
     logic [31:0] data;
     logic [31:0] expected;
     logic [1:0] response;
@@ -546,18 +548,24 @@ module yamuna_ic_tb;
     int expected_response;
     longint accepted_at;
     longint answered_at;
+    if (what == "")
+      what = $sformatf("read of %h", address);
     expected_response = model.read_register(address, expected);
     reg_read(address, data, response, status, accepted_at, answered_at);
     if (status != 0) begin
-      fail($sformatf("read of %h cancelled", address));
+      fail($sformatf("%s: read cancelled", what));
       return;
     end
     if (response != 2'(expected_response))
-      fail($sformatf("read of %h: response %b, expected %b", address, response, 2'(expected_response)));
-    if (address[11:2] == 10'h002)
+      fail($sformatf("%s: response %s, expected %s", what, response_name(response),
+                     response_name(2'(expected_response))));
+    if (address[11:2] == 10'h002) begin
       check_status_fields(data);
+      if (busy >= 0 && data[2:0] != {busy[0], 2'b01})
+        fail($sformatf("%s: reads %h, expected HPU_ON 1, POWER_BUSY 0, INVAL_BUSY %0d", what, data, busy));
+    end
     else if (data != expected)
-      fail($sformatf("read of %h: %h, expected %h", address, data, expected));
+      fail($sformatf("%s: reads %h, expected %h", what, data, expected));
   endtask
 
   function automatic void check_status_fields(logic [31:0] data);
@@ -1931,33 +1939,6 @@ module yamuna_ic_tb;
     return address >= 12'h100 && address < 12'h300 && address[4:2] <= 4;
   endfunction
 
-  // Read compared with the register model. STATUS must show the domain on and the given INVAL_BUSY.
-  task automatic rule_read(string what, logic [11:0] address, bit busy);
-    logic [31:0] data;
-    logic [31:0] expected;
-    logic [1:0] response;
-    int status;
-    int expected_response;
-    longint accepted_at;
-    longint answered_at;
-    expected_response = model.read_register(address, expected);
-    reg_read(address, data, response, status, accepted_at, answered_at);
-    if (status != 0) begin
-      fail($sformatf("%s: read cancelled", what));
-      return;
-    end
-    if (response != 2'(expected_response))
-      fail($sformatf("%s: response %s, expected %s", what, response_name(response),
-                     response_name(2'(expected_response))));
-    if (address[11:2] == 10'h002) begin
-      check_status_fields(data);
-      if (data[2:0] != {busy, 2'b01})
-        fail($sformatf("%s: reads %h, expected HPU_ON 1, POWER_BUSY 0, INVAL_BUSY %0d", what, data, busy));
-    end
-    else if (data != expected)
-      fail($sformatf("%s: reads %h, expected %h", what, data, expected));
-  endtask
-
   // One write row, then the written register, CTRL, STATUS and fields of regions 0 and 15 read back
   task automatic rule_write(string row, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
                             bit busy_after);
@@ -1984,7 +1965,7 @@ module yamuna_ic_tb;
     if (is_region_register(address) && address != RULE_BLOCK && address != RULE_BLOCK + 12'h010)
       read_back.push_front(address);
     foreach (read_back[i])
-      rule_read($sformatf("%s: %s afterwards", row, register_name(read_back[i])), read_back[i], busy_after);
+      read_check(read_back[i], $sformatf("%s: %s afterwards", row, register_name(read_back[i])), busy_after);
   endtask
 
   // Rows of one INVAL_BUSY state, all but the INVALIDATE that starts an invalidation
@@ -1996,12 +1977,12 @@ module yamuna_ic_tb;
 
     // Reads
     for (int a = 0; a < 16; a += 4)
-      rule_read($sformatf("write rules: read of %s, %s", register_name(12'(a)), held), 12'(a), busy);
+      read_check(12'(a), $sformatf("write rules: read of %s, %s", register_name(12'(a)), held), busy);
     for (int f = 0; f < 5; f++)
-      rule_read($sformatf("write rules: read of %s, %s", register_name(RULE_BLOCK + 12'(4 * f)), held),
-                RULE_BLOCK + 12'(4 * f), busy);
+      read_check(RULE_BLOCK + 12'(4 * f),
+                 $sformatf("write rules: read of %s, %s", register_name(RULE_BLOCK + 12'(4 * f)), held), busy);
     foreach (outside[i])
-      rule_read($sformatf("write rules: read of %s, %s", register_name(outside[i]), held), outside[i], busy);
+      read_check(outside[i], $sformatf("write rules: read of %s, %s", register_name(outside[i]), held), busy);
 
     // RW registers, lane by lane
     rule_write($sformatf("write rules: %s, wstrb=%b, %s", register_name(RULE_BLOCK), busy ? 4'b1010 : 4'b0101,
