@@ -139,6 +139,20 @@ changes)::
 The top's folder now holds ECO 2's views: ``yamuna_ic.gds`` has SHA-256 4922423...49764, and the
 partition's files are those of release 1.1.
 
+Changes after the release commit
+--------------------------------
+
+Three changes came after b6fb815, so the release run did not run them. None changes a check or the layout.
+
+- 2eb3caf: both ECO stages source one copy of the fill-room procedures. ``make yamuna_ic_eco1
+  yamuna_ic_eco2`` reran both stages, and their GDS, DEF and netlists kept their SHA-256.
+- b965217: the write-rules rows read back through the bench's ``read_check``, which now takes a label and
+  the INVAL_BUSY to expect, in place of a copy of it. ``--only bench`` passed 15 of 15 on ECO 2's RTL
+  (bench-rc-eco2) and failed only ``+test=errors`` on release 1.1's, on the same row (bench-rc-rtl11).
+- bdcdd5f: the crossing bench checks an access that the reset left alone in one function. 561 of 561
+  cases passed on ECO 2's RTL and netlists with the same case and outcome lines, and the fault target
+  still fails its faulty copy.
+
 Not run
 -------
 
