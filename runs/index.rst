@@ -746,6 +746,33 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - passed in 25 min 33 s
+   * - release-1-2 first try (release-1-2)
+     - 67014a7
+     - ``make release`` on a clean clone, stopped after the partition's sign-off
+     - +6.9 partition (sign-off)
+     - 0
+     - +9.9 partition (sign-off)
+     - 0
+     - n/a
+     - partition failed mutants and gatesim on ``+test=errors``, run inside release 1.1's top RTL
+   * - cluster-bench-eco2, pend-test-1, eco1-bench-1 (release-1-2)
+     - b6fb815
+     - ``--only lock,design,bench``: the partition inside ECO 2's RTL, the released top and ECO 1 on 1.1's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - partition 15 of 15; the two earlier top configurations OPEN on ``+test=errors`` alone, as listed
+   * - bench-rc-eco2, bench-rc-rtl11 (release-1-2)
+     - b965217
+     - bench after its read-back was given one task, on ECO 2's RTL and release 1.1's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15 of 15 on ECO 2's; only ``+test=errors`` fails on 1.1's, on the same row
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
