@@ -65,3 +65,7 @@ idle machine.
 
 ci-run-17 (ee0aa99), the same CI on a clean clone of release 1.2's records with the machine otherwise
 idle, passed in 25 min 33 s.
+
+ci-run-18 (b965217), after the review's three mends (the shared fill-room procedures, the bench's one
+read-back task and the crossing bench's one check), passed on a clean clone in 29 min 11 s. Both levels'
+bench, coverage and mutants checks passed on the mended bench.

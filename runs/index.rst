@@ -773,6 +773,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - n/a
      - n/a
      - 15 of 15 on ECO 2's; only ``+test=errors`` fails on 1.1's, on the same row
+   * - ci-run-18 (ci-time)
+     - b965217
+     - CI on a clean clone after the review's mends
+     - as yamuna-ic-eco2-1
+     - 0
+     - as yamuna-ic-eco2-1
+     - 0
+     - 0 router
+     - passed in 29 min 11 s; bench, coverage and mutants pass at both levels
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
