@@ -44,7 +44,7 @@
       "rtl/top/inval_sequencer.sv",
       "rtl/top/power_sequencer.sv",
       "rtl/top/axil_slave.sv",
-      "build/yamuna_ic_eco2/rtl/top/config_regs.sv",
+      "rtl/top/config_regs.sv",
       "rtl/top/yamuna_ic.sv",
       "tb/yamuna_tb_pkg.sv",
       "tb/axil_master.sv",

@@ -91,7 +91,7 @@ module config_regs (
 
   always_comb begin
     if (request_write) begin
-      access_error = !(is_ctrl || is_region || (is_invalidate && !inval_busy));
+      access_error = !(is_ctrl || is_region || (is_invalidate && !(inval_busy && request_wstrb[0])));
     end else begin
       access_error = !(is_id || is_ctrl || is_status || is_invalidate || is_region);
     end
