@@ -5,8 +5,6 @@ include tools/tools.mk
 -include tools/checks.mk
 include flow/cluster.mk
 -include flow/yamuna_ic.mk
--include flow/yamuna_ic_eco1.mk
--include flow/yamuna_ic_eco2.mk
 include flow/handoff.mk
 -include model/model.mk
 -include tests/mutants/mutants.mk
@@ -22,20 +20,12 @@ CLUSTER_NETLIST_LIBS = $(wildcard $(CLUSTER_BUILD)/lib/asap7sc7p5t_*_SS_*.lib) \
     $(CLUSTER_BUILD)/lib/fakeram_256x128.lib $(CLUSTER_BUILD)/lib/fakeram_32x46.lib
 TOP_NETLIST_LIBS = $(wildcard $(TOP_BUILD)/lib/asap7sc7p5t_*_SS_*.lib) $(TOP_BUILD)/lib/cluster.lib
 
-.PHONY: cluster-final-equivalence yamuna_ic-final-equivalence yamuna_ic_eco1-final-equivalence \
-    yamuna_ic_eco2-final-equivalence
+.PHONY: cluster-final-equivalence yamuna_ic-final-equivalence
 cluster-final-equivalence: $(CLUSTER_BUILD)/6_final.v
 	$(call equivalence_check,$(CLUSTER_BUILD)/final,cluster,$(CLUSTER_NETLIST_LIBS),$(CLUSTER_RTL),$<,$(CLUSTER_BUILD)/1_synth_stages,clk,scan_en: 0,scan_out)
 
 yamuna_ic-final-equivalence: $(TOP_BUILD)/6_final.v
 	$(call equivalence_check,$(TOP_BUILD)/final,yamuna_ic,$(TOP_NETLIST_LIBS),$(TOP_OWN_RTL),$<,$(TOP_BUILD)/1_synth_stages,clk,scan_en: 0$(comma) test_mode: 0,scan_out)
-
-yamuna_ic_eco1-final-equivalence: $(ECO1_BUILD)/6_final.v
-	$(call equivalence_check,$(ECO1_BUILD)/final,yamuna_ic,$(TOP_NETLIST_LIBS),$(TOP_OWN_RTL),$<,$(TOP_BUILD)/1_synth_stages,clk,scan_en: 0$(comma) test_mode: 0,scan_out)
-
-# ECO 2 against the changed RTL, with the stages of its synthesis
-yamuna_ic_eco2-final-equivalence: $(ECO2_BUILD)/6_final.v yamuna_ic_eco2-rtl $(ECO2_BUILD)/1_synth.v
-	$(call equivalence_check,$(ECO2_BUILD)/final,yamuna_ic,$(TOP_NETLIST_LIBS),$(ECO2_OWN_RTL),$<,$(ECO2_BUILD)/1_synth_stages,clk,scan_en: 0$(comma) test_mode: 0,scan_out)
 
 # SCAN SHIFT SIMULATION
 # Test mode and the scan enable held high, a random pattern is shifted through every chain of the routed
@@ -96,10 +86,10 @@ scan-sim-fault: $(CHECKS_BUILD)/cells/copied
 	$(call scan_fault,$(SCAN_BUILD)/yamuna_ic_fault,yamuna_ic_scan_tb,$(SCAN_BUILD)/yamuna_ic_fault/yamuna_ic.v $(SCAN_CLUSTER_NETLIST),$(SCAN_TOP_ARGS))
 
 # TESTBENCH ON THE ROUTED NETLISTS
-# One run of the top-level testbench on the top as handed over with its routed partitions, in four states
+# One run of the top-level testbench on the routed top with its routed partitions, in four states
 # without timing. The bench holds the scan inputs at 0. BENCH_TEST names the run, as its +test plusarg.
 BENCH_BUILD := build/bench_netlist
-BENCH_TOP_NETLIST ?= $(ECO2_BUILD)/6_final.v
+BENCH_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
 BENCH_CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/6_final.v
 BENCH_FILES := tb/yamuna_tb_pkg.sv tb/axil_master.sv tb/yamuna_ic_tb.sv
 BENCH_TEST ?= errors
@@ -117,12 +107,12 @@ bench-netlist: $(CHECKS_BUILD)/cells/copied
 	@grep -q '^BENCH PASS' $(BENCH_BUILD)/$(BENCH_TEST).log
 
 # FLAT TIMING
-# The top as handed over, after its ECO, is timed with the partition's routed netlist and parasitics in each
+# The routed top is timed with the partition's routed netlist and parasitics in each
 # of its instances, in every mode of the top at the slow and fast corners. A failing case keeps its report
 # but leaves no stamp, so that it runs again next time.
 FLAT_MODES := func func_hpu_off scan_shift
 FLAT_CORNERS := slow fast
-FLAT_TOP_BUILD := $(ECO2_BUILD)
+FLAT_TOP_BUILD := $(TOP_BUILD)
 FLAT_STAMPS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_BUILD)/reports/flat_$(mode)_$(corner).pass))
 
 define flat_case
@@ -131,7 +121,7 @@ $(FLAT_TOP_BUILD)/reports/flat_$(1)_$(2).pass: $(FLAT_TOP_BUILD)/6_final.v $(FLA
     constraints/yamuna_ic_func.sdc constraints/yamuna_ic_$(1).sdc scripts/flat_timing.tcl flow/yamuna_ic/corners.tcl
 	@mkdir -p $$(@D)
 	@rm -f $$@ $(FLAT_TOP_BUILD)/reports/flat_$(1)_$(2).txt
-	$$(call eco2_stage,8_flat_$(1)_$(2),env FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(FLAT_TOP_BUILD) CLUSTER_BUILD=$(CLUSTER_BUILD) \
+	$$(call top_stage,8_flat_$(1)_$(2),env FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(FLAT_TOP_BUILD) CLUSTER_BUILD=$(CLUSTER_BUILD) \
 	    THREADS=$(THREADS) MODE=$(1) CORNER=$(2) MODE_SDC=constraints/yamuna_ic_$(1).sdc \
 	    REPORT=$(FLAT_TOP_BUILD)/reports/flat_$(1)_$(2).txt $(LAYOUT_RUN) scripts/flat_timing.tcl)
 	@touch $$@
@@ -249,29 +239,21 @@ clock-report-fault: $(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def $(TOP_
 	    CLUSTER_SPEF=$(CLUSTER_BUILD)/6_final_slow.spef,fetch ports of u_cluster_0 reach register u_cluster_1)
 
 # SIGN-OFF
-# Rebuilds both levels to GDS and the top's ECOs, runs the sign-off command on the partition and on the top
-# as handed over (ECO 2), one at a time, and the project's own checks on that top and its changed RTL. Run
-# it as make -k signoff, so that every failure shows. Only SIGNOFF PASS at every level passes here: an open
-# item that signoff/pending lists still fails this target. The released top and ECO 1 keep their own
-# configurations, which run against release 1.1's RTL (make signoff-yamuna_ic, signoff-yamuna_ic_eco1).
-.PHONY: signoff signoff-cluster signoff-yamuna_ic signoff-yamuna_ic_eco1 signoff-yamuna_ic_eco2
-signoff: CHECK_FILE_LIST = $(ECO2_FILE_LIST)
-signoff: CHECK_TOP_NETLIST = $(ECO2_BUILD)/6_final.v
+# Rebuilds both levels to GDS, runs the sign-off command on the partition and on the top, one at a time, and
+# the project's own checks on the routed netlists and the RTL. Run it as make -k signoff, so that every
+# failure shows. Only SIGNOFF PASS at every level passes here: an open item that signoff/pending lists still
+# fails this target.
+.PHONY: signoff signoff-cluster signoff-yamuna_ic
+signoff: CHECK_TOP_NETLIST = $(TOP_BUILD)/6_final.v
 signoff: CHECK_CLUSTER_NETLIST = $(CLUSTER_BUILD)/6_final.v
-signoff: SCAN_TOP_NETLIST = $(ECO2_BUILD)/6_final.v
-signoff: RESET_ROUTED_TOP_NETLIST = $(ECO2_BUILD)/6_final.v
-signoff: POWER_OFF_TOP_NETLIST = $(ECO2_BUILD)/6_final.v
-signoff: CHECK_VT_DESIGNS = $(ECO2_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def
-signoff: signoff-cluster signoff-yamuna_ic_eco2 yamuna_ic_eco2-rtl flat-timing scan-sim checks bench-netlist \
-    yamuna_ic_eco2-axi-report abstract-check power-intent-check
+signoff: CHECK_VT_DESIGNS = $(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def
+signoff: signoff-cluster signoff-yamuna_ic flat-timing flat-timing-block scan-sim checks bench-netlist \
+    yamuna_ic-axi-report abstract-check power-intent-check check-spares
 
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 
-# The partition's bench runs inside the top as handed over, whose RTL is ECO 2's
-signoff-cluster: yamuna_ic_eco2-rtl
-
-signoff-cluster signoff-yamuna_ic signoff-yamuna_ic_eco1 signoff-yamuna_ic_eco2: signoff-%: %
+signoff-cluster signoff-yamuna_ic: signoff-%: %
 	@mkdir -p build/signoff
 	set -o pipefail; $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$* | tee build/signoff/$*.log
 	tail -1 build/signoff/$*.log | grep -q 'SIGNOFF PASS'
@@ -292,17 +274,14 @@ endef
 
 # The function checks of each level need no layout, so they run beside the layout flow, which goes
 # level by level. Each of the three jobs takes THREADS cores.
-# The top's function checks run on the top as handed over, whose RTL is release 1.1's with ECO 2's patch.
-.PHONY: ci ci-function ci-function-cluster ci-function-yamuna_ic_eco2 ci-layout ci-cluster ci-yamuna_ic
+.PHONY: ci ci-function ci-function-cluster ci-function-yamuna_ic ci-layout ci-cluster ci-yamuna_ic
 ci:
-	$(MAKE) yamuna_ic_eco2-rtl
-	$(MAKE) -j 3 --output-sync=target ci-function-cluster ci-function-yamuna_ic_eco2 ci-layout
+	$(SIGNOFF) lock
+	$(MAKE) -j 3 --output-sync=target ci-function-cluster ci-function-yamuna_ic ci-layout
 
-ci-function: ci-function-cluster ci-function-yamuna_ic_eco2
+ci-function: ci-function-cluster ci-function-yamuna_ic
 
-ci-function-cluster ci-function-yamuna_ic_eco2: yamuna_ic_eco2-rtl
-
-ci-function-cluster ci-function-yamuna_ic_eco2: ci-function-%:
+ci-function-cluster ci-function-yamuna_ic: ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$*.ci
 
 # The layout flow runs one target at a time, since its stages' stamps are rewritten by each make that
@@ -311,7 +290,7 @@ ci-layout:
 	$(MAKE) -j1 ci-cluster
 	$(MAKE) -j1 ci-yamuna_ic
 
-ci-cluster: cluster cluster-final-equivalence yamuna_ic_eco2-rtl
+ci-cluster: cluster cluster-final-equivalence
 	python3 scripts/check_flow_results.py --level cluster \
 	    --timing $(CLUSTER_BUILD)/reports/6_final_func.txt $(CLUSTER_BUILD)/reports/6_final_scan_shift.txt \
 	    --drc $(CLUSTER_BUILD)/reports/6_final_drc.rpt
@@ -321,34 +300,19 @@ ci-yamuna_ic: yamuna_ic
 	$(MAKE) yamuna_ic-final-equivalence
 	python3 scripts/check_flow_results.py --level yamuna_ic \
 	    --timing $(TOP_BUILD)/reports/4_repair_timing.txt $(TOP_BUILD)/reports/6_eco_slow_timing.txt \
-	    $(TOP_BUILD)/reports/6_final_timing.txt \
+	    $(TOP_BUILD)/reports/6_final_timing.txt $(TOP_BUILD)/reports/axi_outputs_slow.txt $(TOP_BUILD)/reports/axi_outputs_fast.txt \
 	    --drc $(TOP_BUILD)/reports/6_route_drc.rpt $(TOP_BUILD)/reports/6_eco_slow_drc.rpt \
 	    $(TOP_BUILD)/reports/6_final_drc.rpt
-	$(MAKE) yamuna_ic_eco1
-	$(MAKE) yamuna_ic_eco1-final-equivalence
-	python3 scripts/check_flow_results.py --level yamuna_ic_eco1 \
-	    --timing $(ECO1_BUILD)/reports/axi_outputs_slow.txt $(ECO1_BUILD)/reports/axi_outputs_fast.txt \
-	    --drc $(ECO1_BUILD)/reports/6_eco1_drc.rpt
-	$(SIGNOFF) run signoff/yamuna_ic_eco1.toml --only lock,frozen -j $(THREADS) --out build/signoff/yamuna_ic_eco1.frozen
-	$(MAKE) yamuna_ic_eco2
-	$(MAKE) yamuna_ic_eco2-final-equivalence
-	python3 scripts/check_flow_results.py --level yamuna_ic_eco2 \
-	    --timing $(ECO2_BUILD)/reports/axi_outputs_slow.txt $(ECO2_BUILD)/reports/axi_outputs_fast.txt \
-	    --drc $(ECO2_BUILD)/reports/6_eco2_drc.rpt
-	$(SIGNOFF) run signoff/yamuna_ic_eco2.toml --only lock,frozen -j $(THREADS) --out build/signoff/yamuna_ic_eco2.frozen
-	$(MAKE) check-clamps CHECK_TOP_NETLIST=$(ECO2_BUILD)/6_final.v
+	$(MAKE) check-clamps CHECK_TOP_NETLIST=$(TOP_BUILD)/6_final.v
 	$(MAKE) power-intent-check abstract-check
-	$(MAKE) check-vt CHECK_VT_DESIGNS="$(ECO2_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def"
-	$(MAKE) scan-sim power-off-sim reset-sim-random reset-crossing-sim SCAN_TOP_NETLIST=$(ECO2_BUILD)/6_final.v \
-	    CHECK_TOP_NETLIST=$(ECO2_BUILD)/6_final.v POWER_OFF_TOP_NETLIST=$(ECO2_BUILD)/6_final.v \
-	    RESET_ROUTED_TOP_NETLIST=$(ECO2_BUILD)/6_final.v CHECK_FILE_LIST=$(ECO2_FILE_LIST)
-	$(MAKE) bench-netlist BENCH_TOP_NETLIST=$(ECO2_BUILD)/6_final.v
+	$(MAKE) check-vt CHECK_VT_DESIGNS="$(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def"
+	$(MAKE) scan-sim power-off-sim reset-sim-random reset-crossing-sim CHECK_TOP_NETLIST=$(TOP_BUILD)/6_final.v
+	$(MAKE) bench-netlist
 	$(call listed_miss,yamuna_ic_flat_timing,$(MAKE) flat-timing)
 	$(SIGNOFF) run signoff/yamuna_ic.toml --early $(TOP_BUILD)/4_repair.def -j $(THREADS) --out build/signoff/yamuna_ic.early
 
 # PICTURES FOR THE RUN RECORDS
-# The top as handed over
-runs/yamuna_ic_route.png: $(ECO2_BUILD)/6_final.png
+runs/yamuna_ic_route.png: $(TOP_BUILD)/6_final.png
 	convert $< -resize 1600x $@
 
 runs/cluster_route.png: $(CLUSTER_BUILD)/6_final.png

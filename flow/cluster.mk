@@ -108,7 +108,8 @@ $(CLUSTER_BUILD)/4_place.png: $(CLUSTER_BUILD)/4_place.def flow/cluster/picture.
 # Hold is repaired with a margin at the fast corner, which also covers the few picoseconds that hold inside
 # the partition loses in flat timing at the top.
 CLUSTER_STAGE_FILES = flow/cluster/report.tcl flow/common/kit.tcl flow/common/corners.tcl
-CLUSTER_CTS_SETTINGS = ALLOW_SLVT=1 CTS_MAX_SKEW=30 HOLD_MARGIN=15 SRAM_CLOCK_BUFFER=BUFx8_ASAP7_75t_R
+CLUSTER_CTS_SETTINGS = ALLOW_SLVT=1 CTS_MAX_SKEW=30 CTS_MAX_SLEW=60 CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
+    CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L' HOLD_MARGIN=15 SRAM_CLOCK_BUFFER=BUFx8_ASAP7_75t_L
 
 $(CLUSTER_BUILD)/5_cts.md5: $(CLUSTER_BUILD)/4_place.odb FORCE
 	$(call stamp,$(CLUSTER_BUILD)/4_place.odb flow/cluster/cts.tcl $(CLUSTER_STAGE_FILES) $(CLUSTER_SDC),$(CLUSTER_CTS_SETTINGS))
@@ -208,11 +209,10 @@ cluster-check-routed: $(CLUSTER_BUILD)/6_final.def
 	env $(CLUSTER_ENV) $(CLUSTER_FLOORPLAN_SETTINGS) $(CLUSTER_PLACE_SETTINGS) CHECK_STAGE=routed CHECK_DEF=$(CHECK_ROUTED_DEF) \
 	    $(VIEWER_RUN) scripts/check_floorplan.tcl
 
-# The partition's bench runs inside the top as handed over, so its design file names ECO 2's RTL copy
-cluster-early: $(CLUSTER_BUILD)/4_place.def $(CLUSTER_SIGNOFF_LIBS) yamuna_ic_eco2-rtl
+cluster-early: $(CLUSTER_BUILD)/4_place.def $(CLUSTER_SIGNOFF_LIBS)
 	$(SIGNOFF) run -j $(THREADS) signoff/cluster.toml --early $(CLUSTER_BUILD)/4_place.def --out build/signoff/cluster.early
 
-cluster-design: yamuna_ic_eco2-rtl
+cluster-design:
 	$(SIGNOFF) run -j $(THREADS) signoff/cluster.toml --only lock,design
 
 clean-cluster:

@@ -1,7 +1,7 @@
 # LEVELS
 HANDOFF_LEVELS := cluster yamuna_ic
 LEVEL_BUILD_cluster := $(CLUSTER_BUILD)
-LEVEL_BUILD_yamuna_ic := $(ECO2_BUILD)
+LEVEL_BUILD_yamuna_ic := $(TOP_BUILD)
 
 # SUPPLY PINS AGAINST THE UPF
 # Each level's final layout is read with its UPF, and every logic cell and block must be on the primary nets
@@ -59,13 +59,12 @@ HANDOFF_cluster := cluster.gds:$(CLUSTER_BUILD)/6_final.gds:GDS:-:6_gds_dates \
     $(foreach mode,func scan_shift,cluster_$(mode).sdc:$(CLUSTER_BUILD)/cluster_$(mode).sdc:SDC:$(mode):7_sdc_$(mode)) \
     cluster.upf:upf/cluster.upf:UPF:-:source
 
-# The top is handed over as its ECO 2 left it.
-HANDOFF_yamuna_ic := yamuna_ic.gds:$(ECO2_BUILD)/6_final.gds:GDS:-:6_gds_dates \
-    yamuna_ic.lef:$(ECO2_BUILD)/yamuna_ic.lef:LEF:-:7_views_slow \
-    $(foreach corner,$(HANDOFF_CORNERS),yamuna_ic_$(corner).lib:$(ECO2_BUILD)/yamuna_ic_$(corner).lib:Liberty:$(corner):7_views_$(corner)) \
-    yamuna_ic.v:$(ECO2_BUILD)/6_final.v:netlist:-:6_eco2 \
-    $(foreach corner,$(HANDOFF_CORNERS),yamuna_ic_$(corner).spef:$(ECO2_BUILD)/6_final_$(corner).spef:SPEF:$(corner):7_extract_$(corner)) \
-    $(foreach mode,func func_hpu_off scan_shift,yamuna_ic_$(mode).sdc:$(ECO2_BUILD)/yamuna_ic_$(mode).sdc:SDC:$(mode):7_sdc_$(mode)) \
+HANDOFF_yamuna_ic := yamuna_ic.gds:$(TOP_BUILD)/6_final.gds:GDS:-:6_gds_dates \
+    yamuna_ic.lef:$(TOP_BUILD)/yamuna_ic.lef:LEF:-:7_views_slow \
+    $(foreach corner,$(HANDOFF_CORNERS),yamuna_ic_$(corner).lib:$(TOP_BUILD)/yamuna_ic_$(corner).lib:Liberty:$(corner):7_views_$(corner)) \
+    yamuna_ic.v:$(TOP_BUILD)/6_final.v:netlist:-:6_eco_fast \
+    $(foreach corner,$(HANDOFF_CORNERS),yamuna_ic_$(corner).spef:$(TOP_BUILD)/6_final_$(corner).spef:SPEF:$(corner):7_extract_$(corner)) \
+    $(foreach mode,func func_hpu_off scan_shift,yamuna_ic_$(mode).sdc:$(TOP_BUILD)/yamuna_ic_$(mode).sdc:SDC:$(mode):7_sdc_$(mode)) \
     yamuna_ic.upf:$(TOP_UPF):UPF:-:source
 
 handoff_name = $(word 1,$(subst :, ,$(1)))

@@ -88,7 +88,7 @@ SRAM_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeram_32x46.v
 RESET_BENCH := tests/reset/reset_x_tb.sv
 RESET_SIM = nice $(SIMULATOR) sim --threads $(CHECK_THREADS) -nospecify --top reset_x_tb
 
-# The RTL under check: the released files, or the list in which ECO 2's patched copies replace them
+# The RTL under check
 CHECK_FILE_LIST ?= rtl/yamuna_ic.f
 RTL_SOURCES = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(CHECK_FILE_LIST))
 
