@@ -229,6 +229,7 @@ module yamuna_ic (
   region_table u_region_table (
     .clk             (clk),
     .reset           (core_reset),
+    .test_mode       (test_mode),
     .write_valid     (table_write_valid),
     .write_index     (table_index),
     .write_field     (table_field),
