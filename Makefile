@@ -8,6 +8,7 @@ include flow/cluster.mk
 -include flow/yamuna_ic_eco1.mk
 -include flow/yamuna_ic_eco2.mk
 include flow/handoff.mk
+include flow/standby_power.mk
 -include model/model.mk
 -include tests/mutants/mutants.mk
 
