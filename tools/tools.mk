@@ -17,8 +17,10 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit
 # Extraction of a routed DEF in the open tool, on one thread, as sign-off runs it.
 EXTRACTION_RUN = $(EXTRACTOR) -no_splash -no_init -threads 1 -exit
 
-# Four-state run of a netlist bench without timing: $(1) file list, $(2) bench top, $(3) seed
-netlist_simulation = nice $(SIMULATOR) sim -nospecify --threads $(THREADS) -f $(1) --top $(2) --seed $(3)
+# Four-state run of a netlist bench without timing: $(1) file list, $(2) bench top, $(3) seed. The build of
+# the two netlists takes 15 threads unless it is capped as well.
+netlist_simulation = nice $(SIMULATOR) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) -f $(1) \
+    --top $(2) --seed $(3)
 
 # The RTL elaborated into one flat module, as the power-off simulation reads its registers from it: $(1) output,
 # $(2) top, $(3) Liberty files, $(4) modules left as boxes, $(5) sources
