@@ -73,6 +73,6 @@ standby-power-fault: $(CHECKS_BUILD)/cells/copied
 	scripts/cut_vcd.sh $(STANDBY_BUILD)/standby.vcd $(STANDBY_BUILD)/tenth.vcd 10
 	awk '/^#/ { printf "#%d\n", substr($$0, 2) * 6 / 5; next } { print }' $(STANDBY_BUILD)/standby.vcd \
 	    > $(STANDBY_BUILD)/stretched.vcd
-	$(call standby_fault,switched_domain_on,$(STANDBY_BUILD)/hpu_on.vcd,switched domain on: port hpu_power_req is 1)
+	$(call standby_fault,switched_domain_on,$(STANDBY_BUILD)/hpu_on.vcd,switched domain on .*hpu_power_req is 1 .* [1-9][0-9]* of [0-9]* clamp enable nets are 1)
 	$(call standby_fault,tenth_of_the_signals,$(STANDBY_BUILD)/tenth.vcd,the dump annotates [0-9]* of [0-9]* pins)
 	$(call standby_fault,stretched_clock,$(STANDBY_BUILD)/stretched.vcd,clock core_clk runs at [0-9.]* ps in the dump)

@@ -249,20 +249,33 @@ if {$annotated_pct < $least_annotated} {
 set checks [list [format "annotated pins: %d of %d (%.2f%%), at least %s%%" $from_dump $counted $annotated_pct $least_annotated]]
 
 # The switched domain stays off: the power handshake and every clamp enable are 0 throughout.
+set raised {}
+set clamps_raised 0
+set clamps 0
 dict for {net kind} $off_nets {
   set name [string map {\\ {}} $net]
   if {![info exists id_of($name)] || ![info exists level($id_of($name))]} {
     fail "$kind $net is not in the dump under $scope"
   }
   set id $id_of($name)
-  if {[info exists high_at($id)]} {
-    fail "switched domain on: $kind $net is 1 at $high_at($id) in $vcd"
-  }
   if {[info exists unknown_at($id)]} {
     fail "switched domain not shown off: $kind $net is unknown at $unknown_at($id) in $vcd"
   }
+  if {$kind eq "port"} {
+    if {[info exists high_at($id)]} {
+      lappend raised "$net is 1 at $high_at($id)"
+    }
+    continue
+  }
+  incr clamps
+  if {[info exists high_at($id)]} {
+    incr clamps_raised
+  }
 }
-lappend checks "switched domain off: hpu_power_req, hpu_power_ok and [expr {[dict size $off_nets] - 2}] clamp enable nets are 0 throughout"
+if {[llength $raised] || $clamps_raised} {
+  fail "switched domain on in $vcd: [join [concat $raised [list "$clamps_raised of $clamps clamp enable nets are 1"]] {, }]"
+}
+lappend checks "switched domain off: hpu_power_req, hpu_power_ok and $clamps clamp enable nets are 0 throughout"
 
 # Each clock's source switches at the constrained period.
 set tolerance 0.01
