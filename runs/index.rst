@@ -782,6 +782,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - passed in 29 min 11 s; bench, coverage and mutants pass at both levels
+   * - standby-power (standby-power)
+     - 8c61584
+     - standby power of the top as handed over, VDD_HPU off, typical corner, 2,000 cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11.32 mW on VDD (clock 5.38, sequential 5.86, combinational 0.08); the three faulty dumps fail
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
