@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/cluster.mk
 -include flow/yamuna_ic.mk
 include flow/handoff.mk
+include flow/standby_power.mk
 -include model/model.mk
 -include tests/mutants/mutants.mk
 
