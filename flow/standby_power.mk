@@ -3,7 +3,7 @@
 # states with its routed partitions, and its own nets are dumped over a window of core cycles. Its power is
 # then reported at the typical corner in the func_hpu_off mode from that dump.
 STANDBY_BUILD := build/checks/standby
-STANDBY_TOP_BUILD ?= $(ECO2_BUILD)
+STANDBY_TOP_BUILD ?= $(TOP_BUILD)
 STANDBY_TOP_NETLIST ?= $(STANDBY_TOP_BUILD)/6_final.v
 STANDBY_CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/6_final.v
 STANDBY_BENCH := tests/power/standby_tb.sv
