@@ -89,11 +89,12 @@ $(CLUSTER_BUILD)/3_scan.odb: $(CLUSTER_BUILD)/3_scan.md5
 	$(call run_stage,3_scan,env $(CLUSTER_ENV) $(LAYOUT_RUN) flow/cluster/scan.tcl)
 
 # PLACEMENT
-# SCAN_AVOID_LAST names the first stages of synchronizers, which must not end a chain.
-CLUSTER_PLACE_SETTINGS = PLACE_DENSITY=0.65 ALLOW_SLVT=1 SCAN_COLUMN=4 SCAN_AVOID_LAST='*sync*.stage_1*'
+# SCAN_AVOID_LAST names the first stages of synchronizers, which must not end a chain. SPARE_PITCH is the
+# grid of spare groups in um: 48 groups, so 480 spare cells, and no logic cell farther than 25 um from one.
+CLUSTER_PLACE_SETTINGS = PLACE_DENSITY=0.65 ALLOW_SLVT=1 SCAN_COLUMN=4 SCAN_AVOID_LAST='*sync*.stage_1*' SPARE_PITCH=20
 
 $(CLUSTER_BUILD)/4_place.md5: $(CLUSTER_BUILD)/3_scan.odb FORCE
-	$(call stamp,$(CLUSTER_BUILD)/3_scan.odb flow/cluster/place.tcl flow/common/scan.tcl flow/common/kit.tcl $(CLUSTER_SDC),$(CLUSTER_PLACE_SETTINGS))
+	$(call stamp,$(CLUSTER_BUILD)/3_scan.odb flow/cluster/place.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/kit.tcl $(CLUSTER_SDC),$(CLUSTER_PLACE_SETTINGS))
 
 $(CLUSTER_BUILD)/4_place.odb: $(CLUSTER_BUILD)/4_place.md5
 	$(call run_stage,4_place,env $(CLUSTER_ENV) $(CLUSTER_PLACE_SETTINGS) $(LAYOUT_RUN) flow/cluster/place.tcl)

@@ -376,7 +376,8 @@ if {[catch {open $chain_file} handle]} {
                 incr broken
             }
         }
-        if {[string match DFFHQN* [[$cell getMaster] getName]]} {
+        # Spare flops stay out of the chains, and the spares check covers them
+        if {[string match DFFHQN* [[$cell getMaster] getName]] && ![string match spare_* [$cell getName]]} {
             fail "flop [$cell getName] has no scan twin"
             incr broken
         }

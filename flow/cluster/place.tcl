@@ -1,5 +1,6 @@
 source $::env(FLOW_COMMON)/kit.tcl
 source $::env(FLOW_COMMON)/scan.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
@@ -21,6 +22,11 @@ global_placement -density $::env(PLACE_DENSITY)
 set chains [stitch_scan_chains 16 scan_in scan_out scan_en $::env(SCAN_COLUMN) $::env(SCAN_AVOID_LAST)]
 write_scan_chains $chains $build/scan_chains.tsv
 puts "scan chains: [join [lmap chain $chains { llength $chain }] { }]"
+
+# SPARE CELLS
+# Spare groups come in after the stitch, so that no spare flop is in a chain, and before the timing-driven
+# placement, which legalizes the other cells around them.
+insert_spares $::env(SPARE_PITCH) clk
 
 # PORT BUFFERS
 # Each port gets a buffer of its own beside its pin. Test mode is let go of its case analysis meanwhile,
