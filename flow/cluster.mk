@@ -226,3 +226,44 @@ CLUSTER_SYNTH_LIBS = $(foreach vt,LVT RVT,$(foreach group,INVBUF SIMPLE AO OA SE
 .PHONY: cluster-equivalence
 cluster-equivalence: $(CLUSTER_BUILD)/1_synth.v
 	$(call equivalence_check,$(CLUSTER_BUILD),cluster,$(CLUSTER_SYNTH_LIBS),$(CLUSTER_RTL),$(CLUSTER_BUILD)/1_synth.v,$(CLUSTER_BUILD)/1_synth_stages,clk)
+
+# SPARE CELLS
+# Every logic cell of the partition within 25 um of a full spare group, and no spare flop in a chain.
+SPARES_LEFS := $(foreach flavour,R L SL,$(CLUSTER_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+SPARES_CLUSTER_DEF ?= $(CLUSTER_BUILD)/6_final.def
+SPARES_BUILD := build/checks/spares
+
+# Checks a DEF's spares: $(1) DEF, $(2) distance limit in um, $(3) scan chains
+spares_check = python3 scripts/check_spares.py $(1) $(addprefix --lef ,$(SPARES_LEFS)) --limit $(2) --chains $(3)
+
+.PHONY: check-spares check-spares-cluster check-spares-fault
+check-spares: check-spares-cluster
+
+check-spares-cluster:
+	$(call require,$(SPARES_CLUSTER_DEF) $(CLUSTER_BUILD)/scan_chains.tsv)
+	@mkdir -p $(SPARES_BUILD)
+	set -o pipefail; $(call spares_check,$(SPARES_CLUSTER_DEF),25,$(CLUSTER_BUILD)/scan_chains.tsv) | tee $(SPARES_BUILD)/cluster.log
+
+# Copies of the partition's DEF with one fault each must fail, each on its own line: a group without its
+# NAND2, a spare input left floating, the same input on a logic net, groups moved to the middle, no spares
+# at all, and a file cut short.
+check-spares-fault:
+	$(call require,$(SPARES_CLUSTER_DEF) $(CLUSTER_BUILD)/scan_chains.tsv)
+	@rm -rf $(SPARES_BUILD)/fault && mkdir -p $(SPARES_BUILD)/fault
+	python3 scripts/spares_fault.py $(SPARES_CLUSTER_DEF) $(SPARES_BUILD)/fault $(addprefix --lef ,$(SPARES_LEFS)) --limit 25 \
+	    > $(SPARES_BUILD)/fault/faults.tsv
+	@status=0; \
+	while IFS=$$'\t' read -r fault says; do \
+	    if $(call spares_check,$(SPARES_BUILD)/fault/$$fault.def,25,$(CLUSTER_BUILD)/scan_chains.tsv) \
+	        > $(SPARES_BUILD)/fault/$$fault.log 2>&1; then \
+	        echo "FAULT FAIL $$fault: the spares check passed"; status=1; \
+	    elif ! tail -1 $(SPARES_BUILD)/fault/$$fault.log | grep -q '^SPARES CHECK FAIL$$'; then \
+	        echo "FAULT FAIL $$fault: the spares check ended without its verdict"; tail -3 $(SPARES_BUILD)/fault/$$fault.log; status=1; \
+	    elif ! grep -q "^FAIL .*$$says" $(SPARES_BUILD)/fault/$$fault.log; then \
+	        echo "FAULT FAIL $$fault: the spares check failed, but not on '$$says'"; grep '^FAIL' $(SPARES_BUILD)/fault/$$fault.log; status=1; \
+	    else \
+	        echo "FAULT PASS $$fault: $$(grep -m1 "^FAIL .*$$says" $(SPARES_BUILD)/fault/$$fault.log)"; \
+	    fi; \
+	done < $(SPARES_BUILD)/fault/faults.tsv; \
+	test $$(wc -l < $(SPARES_BUILD)/fault/faults.tsv) -eq 6 || { echo "FAULT FAIL six faulty copies expected"; status=1; }; \
+	exit $$status
