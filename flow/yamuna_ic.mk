@@ -142,11 +142,15 @@ $(TOP_BUILD)/4_stitch.odb: $(TOP_BUILD)/4_stitch.md5
 $(TOP_BUILD)/4_stitch.def $(TOP_BUILD)/scan_chains.tsv: $(TOP_BUILD)/4_stitch.odb
 
 # PLACEMENT REPAIR
+# SPARE_PITCH is the grid of spare groups in um: one line of 22 groups along each strip, so 440 spare cells,
+# and no logic cell farther than 50 um from one.
+TOP_REPAIR_SETTINGS = SPARE_PITCH=45
+
 $(TOP_BUILD)/4_repair.md5: $(TOP_BUILD)/4_stitch.odb FORCE
-	$(call stamp,$(TOP_BUILD)/4_stitch.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/repair.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
+	$(call stamp,$(TOP_BUILD)/4_stitch.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/repair.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/spares.tcl flow/common/kit.tcl $(TOP_SDC),$(TOP_REPAIR_SETTINGS))
 
 $(TOP_BUILD)/4_repair.odb: $(TOP_BUILD)/4_repair.md5
-	$(call top_stage,4_repair,env $(TOP_ENV) $(LAYOUT_RUN) flow/yamuna_ic/repair.tcl)
+	$(call top_stage,4_repair,env $(TOP_ENV) $(TOP_REPAIR_SETTINGS) $(LAYOUT_RUN) flow/yamuna_ic/repair.tcl)
 
 $(TOP_BUILD)/4_repair.def: $(TOP_BUILD)/4_repair.odb
 
@@ -312,3 +316,15 @@ yamuna_ic-design:
 
 clean-yamuna_ic:
 	rm -rf $(TOP_BUILD)
+
+# SPARE CELLS
+# Every logic cell of the top within 50 um of a full spare group, and no spare flop in a chain.
+SPARES_TOP_DEF ?= $(TOP_BUILD)/6_final.def
+
+.PHONY: check-spares-yamuna_ic
+check-spares: check-spares-yamuna_ic
+
+check-spares-yamuna_ic:
+	$(call require,$(SPARES_TOP_DEF) $(TOP_BUILD)/scan_chains.tsv)
+	@mkdir -p $(SPARES_BUILD)
+	set -o pipefail; $(call spares_check,$(SPARES_TOP_DEF),50,$(TOP_BUILD)/scan_chains.tsv) | tee $(SPARES_BUILD)/yamuna_ic.log

@@ -76,6 +76,8 @@ proc read_power_intent {upf_file} {
   }
 
   set matched {}
+  set spares {}
+  set fences {}
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
     set owner [lindex $scope 0]
@@ -83,14 +85,34 @@ proc read_power_intent {upf_file} {
     foreach position [regexp -all -inline -indices {[./]} $inst_name] {
       lappend prefixes [string range $inst_name 0 [lindex $position 0]-1]
     }
+    set named 0
     foreach prefix $prefixes {
       if {[dict exists $owners $prefix]} {
         set owner [dict get $owners $prefix]
         dict set matched $prefix 1
+        set named 1
         break
       }
     }
+    if {!$named && [string match spare_* $inst_name] && [$inst getRegion] ne "NULL"} {
+      lappend spares $inst
+      continue
+    }
+    if {$named && [$inst getRegion] ne "NULL"} {
+      dict set fences [[$inst getRegion] getName] $owner
+    }
     lappend members($owner) $inst
+  }
+
+  # SPARE CELLS
+  # No element names the spare cells, which the layout adds. A spare group in a fence takes the domain of the
+  # fence's named cells, whose rails it stands on.
+  foreach inst $spares {
+    set fence [[$inst getRegion] getName]
+    if {![dict exists $fences $fence]} {
+      error "spare cell [$inst getName] stands in the fence $fence, which holds no cell of a domain"
+    }
+    lappend members([dict get $fences $fence]) $inst
   }
   foreach name [array names members] {
     dict set domains $name instances $members($name)

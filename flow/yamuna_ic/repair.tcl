@@ -10,6 +10,12 @@ source $platform/setRC.tcl
 # Timing repair may take SLVT cells for the centre logic's long paths, as in the later stages.
 bar_cells 1
 source [file dirname [info script]]/strip.tcl
+source $::env(FLOW_COMMON)/spares.tcl
+
+# SPARE CELLS
+# The scan segments are stitched by now, so no spare flop joins a chain, and the legalization below places
+# the other cells around the groups. The groups of the fetch-buffer strip join its fence and its VDD_HPU rails.
+insert_spares $::env(SPARE_PITCH) clk
 
 # REPAIR
 # The clocks are still ideal. The partitions' views carry their clock tree delay, which the timer takes off
