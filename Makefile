@@ -262,6 +262,7 @@ signoff: SCAN_TOP_NETLIST = $(ECO2_BUILD)/6_final.v
 signoff: RESET_ROUTED_TOP_NETLIST = $(ECO2_BUILD)/6_final.v
 signoff: POWER_OFF_TOP_NETLIST = $(ECO2_BUILD)/6_final.v
 signoff: CHECK_VT_DESIGNS = $(ECO2_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def
+signoff: SPARES_TOP_DEF = $(ECO2_BUILD)/6_final.def
 signoff: signoff-cluster signoff-yamuna_ic_eco2 yamuna_ic_eco2-rtl flat-timing scan-sim checks bench-netlist \
     yamuna_ic_eco2-axi-report abstract-check power-intent-check
 
@@ -315,6 +316,7 @@ ci-cluster: cluster cluster-final-equivalence yamuna_ic_eco2-rtl
 	python3 scripts/check_flow_results.py --level cluster \
 	    --timing $(CLUSTER_BUILD)/reports/6_final_func.txt $(CLUSTER_BUILD)/reports/6_final_scan_shift.txt \
 	    --drc $(CLUSTER_BUILD)/reports/6_final_drc.rpt
+	$(MAKE) check-spares-cluster
 	$(SIGNOFF) run signoff/cluster.toml --early $(CLUSTER_BUILD)/4_place.def -j $(THREADS) --out build/signoff/cluster.early
 
 ci-yamuna_ic: yamuna_ic
@@ -324,6 +326,7 @@ ci-yamuna_ic: yamuna_ic
 	    $(TOP_BUILD)/reports/6_final_timing.txt \
 	    --drc $(TOP_BUILD)/reports/6_route_drc.rpt $(TOP_BUILD)/reports/6_eco_slow_drc.rpt \
 	    $(TOP_BUILD)/reports/6_final_drc.rpt
+	$(MAKE) check-spares-yamuna_ic
 	$(MAKE) yamuna_ic_eco1
 	$(MAKE) yamuna_ic_eco1-final-equivalence
 	python3 scripts/check_flow_results.py --level yamuna_ic_eco1 \

@@ -238,6 +238,8 @@ spares_check = python3 scripts/check_spares.py $(1) $(addprefix --lef ,$(SPARES_
 
 .PHONY: check-spares check-spares-cluster check-spares-fault
 check-spares: check-spares-cluster
+checks: check-spares
+checks-faults: check-spares-fault
 
 check-spares-cluster:
 	$(call require,$(SPARES_CLUSTER_DEF) $(CLUSTER_BUILD)/scan_chains.tsv)
