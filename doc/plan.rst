@@ -195,6 +195,55 @@ with the rest. It runs with ideal clocks, at which the timer takes each partitio
 off at its clock pin, so the partitions' registers are timed as if clocked with the top's.
 The constraints set no slew limit on clock paths, so the project has no script of its own for clock slew.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare groups, so that a later change of function can be made in the metal layers
+alone. A group stands in one row, 4.27 um long, and holds x1 RVT cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - inputs held by
+   * - four INVx1
+     - two on TIELOx1, two on TIEHIx1
+   * - NAND2x1, AOI22x1, AO22x1
+     - TIEHIx1
+   * - NOR2x1, OAI22x1
+     - TIELOx1
+   * - DFFHQNx1
+     - D on TIELOx1, CLK on the level's clock net
+
+Outputs stay unconnected, and every instance name starts with ``spare_gN_``. The groups are placed FIRM
+on a grid over each band of rows after the scan chains are stitched, so that no spare flop is in a chain,
+and before the repair that legalizes the other cells. Gates, tie cells and tie nets are dont_touch. The
+flop is left free, since the tree builder must connect its clock pin. Its clock pin is on the clock net
+because a tied clock leaves an unclocked register for every group, which the constraint checks refuse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pitch
+     - groups
+     - spare cells
+     - rule
+   * - partition
+     - 20 um
+     - 48
+     - 480, at least 1% of the logic cells
+     - every logic cell within 25 um of a full group
+   * - top
+     - 45 um, one line along each strip
+     - 44
+     - 440, at least 1% of the logic cells
+     - every logic cell within 50 um of a full group
+
+The top's north groups stand in the fetch-buffer strip, join its fence and take VDD_HPU. Their flops are
+sinks of the top's register tree, which then reaches across the partition row into the strip.
+``make check-spares`` checks both routed levels against these rules.
+
 Resets
 ------
 

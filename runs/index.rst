@@ -782,6 +782,24 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - passed in 29 min 11 s; bench, coverage and mutants pass at both levels
+   * - spares-cluster-1 (spares)
+     - a0a9524
+     - partition with 48 spare groups, GDS and views
+     - +2.7 (flow)
+     - 0
+     - +13.4 (flow)
+     - 0
+     - 0 router
+     - routed utilization 63.8%, over the 63.5% bound; 45,535 logic cells and 480 spare cells
+   * - spares-top-1 (spares)
+     - d1d32d4
+     - top with 44 spare groups, GDS and views, on spares-cluster-1's views
+     - +8.7 (flow)
+     - 0
+     - +7.3 (flow)
+     - 0
+     - 0 router
+     - 41,584 logic cells and 440 spare cells; power intent fails on 29 clock buffers in the VDD_HPU strip
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
