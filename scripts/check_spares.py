@@ -132,6 +132,10 @@ def read_chains(path):
     return names
 
 
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def plain(name):
     return name.replace("\\", "")
 
@@ -284,8 +288,9 @@ def main():
     untied = []
     loaded = []
     clock_nets = set()
+    tied_clocks = 0
     flops = []
-    for name, (master, _) in sorted(spares.items(), key=lambda item: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", item[0])]):
+    for name, (master, _) in sorted(spares.items(), key=lambda item: natural_key(item[0])):
         for pin, direction in cells[master][2].items():
             if direction not in ("INPUT", "OUTPUT"):
                 continue
@@ -298,13 +303,16 @@ def main():
                 floating.append(f"{plain(name)}/{pin}")
                 continue
             sources = drivers(net)
+            tied = len(sources) == 1 and sources[0][0] in components and TIE_CELL.match(components[sources[0][0]][0])
             if pin == FLOP_CLOCK and GROUP_MIX[-1][1].match(master):
-                if not sources or any(inst != "PIN" and TIE_CELL.match(components[inst][0]) for inst, _ in sources
-                                      if inst in components):
-                    untied.append(f"{plain(name)}/{pin} is on {plain(net)}, which no clock drives")
-                clock_nets.add(plain(net))
+                if not sources:
+                    untied.append(f"{plain(name)}/{pin} is on {plain(net)}, which nothing drives")
+                elif tied:
+                    tied_clocks += 1
+                else:
+                    clock_nets.add(plain(net))
                 continue
-            if len(sources) != 1 or sources[0][0] not in components or not TIE_CELL.match(components[sources[0][0]][0]):
+            if not tied:
                 described = ", ".join(plain(f"{inst}/{source}") for inst, source in sources) or "nothing"
                 untied.append(f"{plain(name)}/{pin} is on {plain(net)}, driven by {described}")
         if GROUP_MIX[-1][1].match(master):
@@ -314,7 +322,8 @@ def main():
     for text in untied[:5]:
         report(False, f"spare input {text}")
     report(not floating and not untied,
-           f"every spare input is held by a tie cell alone, and the flops' clock pins are on {', '.join(sorted(clock_nets)) or 'no net'}")
+           f"every spare input is held by a tie cell alone; {len(flops) - tied_clocks} flops are clocked from "
+           f"{len(clock_nets)} clock nets, {tied_clocks} have their clock tied")
     for text in loaded[:5]:
         report(False, f"spare output {text}")
     report(not loaded, "no spare output has a load")

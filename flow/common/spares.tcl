@@ -17,11 +17,12 @@ set ::spare_group {
 
 # Places spare groups on a grid of about pitch um over each band of rows, one group in each grid cell that
 # has room for it, as near its centre as the rows allow. A group stands in one row, clear of fixed cells,
-# blockages and the rows' own cuts around macros. Its cells are placed FIRM and, but for the flop, set
+# blockages and the rows' own cuts around macros. Its cells are placed FIRM and, but for a clocked flop, set
 # dont_touch with their tie nets. The flop's clock pin goes on the net of clock_port, before the tree is
 # built, so that it is a timed register and the tree builder may connect it. A group inside an exclusive
-# region joins that region and takes the supply of the region's cells. Returns the number of groups.
-proc insert_spares {pitch clock_port} {
+# region joins that region and takes the supply of the region's cells, and in the regions that
+# unclocked_regions names its flop's clock is tied low. Returns the number of groups.
+proc insert_spares {pitch clock_port {unclocked_regions {}}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDbUnitsPerMicron]
@@ -181,11 +182,14 @@ proc insert_spares {pitch clock_port} {
                     foreach {pin tie} $pins {
                         [$inst findITerm $pin] connect [dict get $nets $tie]
                     }
-                    if {$kind eq "flop"} {
+                    if {$kind eq "flop" && ($region eq "NULL" || [$region getName] ni $unclocked_regions)} {
                         [$inst findITerm CLK] connect $clock
-                    } else {
-                        $inst setDoNotTouch 1
+                        continue
                     }
+                    if {$kind eq "flop"} {
+                        [$inst findITerm CLK] connect [dict get $nets tielo]
+                    }
+                    $inst setDoNotTouch 1
                 }
                 dict for {tie net} $nets {
                     $net setDoNotTouch 1

@@ -15,7 +15,10 @@ source $::env(FLOW_COMMON)/spares.tcl
 # SPARE CELLS
 # The scan segments are stitched by now, so no spare flop joins a chain, and the legalization below places
 # the other cells around the groups. The groups of the fetch-buffer strip join its fence and its VDD_HPU rails.
-insert_spares $::env(SPARE_PITCH) clk
+# No clock runs in that strip, and clocking its spare flops from clk drew 29 tree buffers into it and made
+# the register tree 80 to 98 ps later, so their clock pins are tied. Sign-off's constraint checks accept a
+# register with a constant clock.
+insert_spares $::env(SPARE_PITCH) clk hpu
 
 # REPAIR
 # The clocks are still ideal. The partitions' views carry their clock tree delay, which the timer takes off
