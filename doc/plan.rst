@@ -213,13 +213,14 @@ alone. A group stands in one row, 4.27 um long, and holds x1 RVT cells:
    * - NOR2x1, OAI22x1
      - TIELOx1
    * - DFFHQNx1
-     - D on TIELOx1, CLK on the level's clock net
+     - D on TIELOx1, CLK on the level's clock net (tied low in the fetch-buffer strip)
 
 Outputs stay unconnected, and every instance name starts with ``spare_gN_``. The groups are placed FIRM
 on a grid over each band of rows after the scan chains are stitched, so that no spare flop is in a chain,
 and before the repair that legalizes the other cells. Gates, tie cells and tie nets are dont_touch. The
-flop is left free, since the tree builder must connect its clock pin. Its clock pin is on the clock net
-because a tied clock leaves an unclocked register for every group, which the constraint checks refuse.
+flop's clock pin is on the clock net, so that it is a timed register, and the flop is left free, since the
+tree builder must connect that pin. A tied clock would leave an unclocked register for every group in the
+layout tool's setup check.
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +241,9 @@ because a tied clock leaves an unclocked register for every group, which the con
      - 440, at least 1% of the logic cells
      - every logic cell within 50 um of a full group
 
-The top's north groups stand in the fetch-buffer strip, join its fence and take VDD_HPU. Their flops are
-sinks of the top's register tree, which then reaches across the partition row into the strip.
+The top's north groups stand in the fetch-buffer strip, join its fence and take VDD_HPU. No clock runs in
+that strip, and clocking their flops drew the register tree across the partition row into it, so these
+flops' clock pins are tied low. Sign-off's constraint checks accept a register with a constant clock.
 ``make check-spares`` checks both routed levels against these rules.
 
 Resets

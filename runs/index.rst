@@ -793,13 +793,22 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - routed utilization 63.8%, over the 63.5% bound; 45,535 logic cells and 480 spare cells
    * - spares-top-1 (spares)
      - d1d32d4
-     - top with 44 spare groups, GDS and views, on spares-cluster-1's views
+     - top with 44 spare groups, all flops clocked, GDS and views, on spares-cluster-1's views
      - +8.7 (flow)
      - 0
      - +7.3 (flow)
      - 0
      - 0 router
      - 41,584 logic cells and 440 spare cells; power intent fails on 29 clock buffers in the VDD_HPU strip
+   * - spares-top-2 (spares)
+     - 8d40b0a
+     - as spares-top-1, with the fetch-buffer strip's spare flops on a tied clock
+     - +4.5 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - 0 router
+     - 41,067 logic cells and 440 spare cells; register tree 449.0 to 495.3 ps, power intent passes
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

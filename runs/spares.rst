@@ -5,7 +5,8 @@ Release 1.3 carries spare groups in the partition and in the top, so that the ne
 be made in metal alone. The groups and their rules are given in the plan's section on spare cells. Both
 levels were built with ``make cluster THREADS=4`` and ``make yamuna_ic THREADS=4``, the partition from its
 release 1.2 floorplan onwards (run spares-cluster-1, commit a0a9524) and the top from synthesis on that
-partition's views (run spares-top-1, commit d1d32d4). Flow figures are the layout tool's own.
+partition's views (runs spares-top-1 and spares-top-2, commits d1d32d4 and 8d40b0a). Flow figures are the
+layout tool's own.
 
 The spare flop's clock
 ----------------------
@@ -17,7 +18,7 @@ in place, and ran ``check_setup -verbose``:
 - CLK on the group's TIELO net: ``There are 48 unclocked register/latch pins``, one for each spare flop.
 
 So the flop is clocked from the level's clock net and is left free of dont_touch, and the tree builder
-takes it as a sink. On the routed top the tied form gave 22 unclocked registers in the same way.
+takes it as a sink. The top's fetch-buffer strip is the exception, as below.
 
 Partition
 ---------
@@ -72,22 +73,29 @@ Top
 ---
 
 The top has 44 groups, 22 along the middle of the south strip and 22 in the fetch-buffer strip, 440 spare
-cells of 46.8310 um2 and 88 tie cells of 3.8491 um2 for 41,584 logic cells (1% is 416). The farthest
+cells of 46.8310 um2 and 88 tie cells of 3.8491 um2 for 41,067 logic cells (1% is 411). The farthest
 logic cell is 25.5 um from a full group (limit 50). Cells fill 22.0% of the south strip's rows, against
 22.1% in release 1.2, whose top had 40,819 logic cells.
 
-The north groups' flops pull the register tree across the partition row. To see what they cost we ran
-the top twice more from the same partition views, once with the north flops' clocks tied (run
-spares-top-tied) and once without spares (run spares-top-none). Both were made with a local change to the
-scripts that was not committed.
+In the first try (run spares-top-1, commit d1d32d4) every spare flop was clocked from ``clk``. The tree
+builder then put 29 buffers into the fetch-buffer strip to reach the 22 north flops. They drive only
+cells of the strip, but they end on VDD_HPU without being in PD_HPU, and the power intent check fails::
+
+    MISMATCH clkbuf_4_1_0_clk/VDD on VDD_HPU, PD_TOP has VDD
+    POWER INTENT FAIL 29 supply pins of build/yamuna_ic/6_final.def disagree with upf/yamuna_ic.upf
+
+To see what the north flops cost we ran the top from the same partition views without spares (run
+spares-top-none) and with the north flops' clocks tied (run spares-top-tied), both with a local change
+to the scripts. The tied form is what commit 8d40b0a builds, and its run (spares-top-2) gave the same
+DEF as spares-top-tied.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - no spares
-     - north flops tied
-     - spares-top-1
+     - spares-top-none
+     - spares-top-2 (north flops tied)
+     - spares-top-1 (all flops clocked)
    * - register tree
      - 414.2 to 466.8 ps, skew 52.6 ps, 18,763 um
      - 449.0 to 495.3 ps, skew 46.3 ps, 18,378 um
@@ -97,30 +105,53 @@ scripts that was not committed.
      - +4.5, +18.1 ps
      - +8.7, +16.8 ps
    * - setup, hold at the fast corner, final
-     - not run
+     - +189.1, +8.8 ps
      - +199.7, +9.1 ps
      - +198.6, +7.3 ps
-   * - unclocked registers
+   * - router DRC
      - 0
-     - 22
+     - 0
+     - 0
+   * - registers without a clock in the layout tool's ``check_setup``
+     - not run
+     - 22, the north spare flops
      - 0
    * - power intent
      - not run
      - pass
-     - 29 clock buffers in the fetch-buffer strip on VDD_HPU, in PD_TOP
+     - fails on 29 clock buffers
 
-The slow-corner slack moves by up to 18 ps from one of these runs to the next, so the spares leave the
-top's timing within its noise. The tree does not: the tree builder puts 29 buffers for the north flops
-into the fetch-buffer strip, where they end on VDD_HPU without being in PD_HPU, and the top's insertion
-grows by 80 to 98 ps against the run without spares. The fast-corner stage of that run was stopped from
-outside and was not repeated.
+After the slow-corner ECO stage the slack moves by up to 18 ps from one of these runs to the next, so
+there the spares leave the top's timing within its noise (but see the ECO section below for the slow
+corner after the fast-corner stage). Clocking the north flops makes the register tree 80 to 98 ps later than
+without spares. A process outside this work stopped spares-top-none after its last stage had written its
+database, DEF, netlist and report.
 
-Equivalence of the routed top passes, and so does ``make yamuna_ic-check``. The power intent check fails::
+Sign-off's early run on the placed DEF of spares-top-tied, which equals spares-top-2's
+(``signoff run signoff/yamuna_ic.toml --early``), passes
+its constrained check, 26 of 26 items, with ``0 register clock pins have no clock`` in every mode, so it
+accepts the tied clocks that ``check_setup`` lists. It passed on spares-top-1 as well. For spares-top-2,
+equivalence of the routed top, the power intent check and its planted fault, the clamp check on the routed
+netlist and ``make yamuna_ic-check`` pass.
 
-    MISMATCH clkbuf_4_1_0_clk/VDD on VDD_HPU, PD_TOP has VDD
-    POWER INTENT FAIL 29 supply pins of build/yamuna_ic/6_final.def disagree with upf/yamuna_ic.upf
+ECO 1 and ECO 2 on the new top
+------------------------------
 
-ECO 1 and ECO 2 were not rebuilt on this top, and no whole sign-off was run.
+We rebuilt both ECOs on spares-top-2 (``make yamuna_ic_eco1 yamuna_ic_eco2``). Two of CI's checks fail on
+them, and neither is in signoff/pending:
+
+- Setup at the slow corner after the top's fast-corner hold stage, which the ECOs' AXI4-Lite output
+  reports time over the whole top, is -34.75 ps (ECO 1) and -33.79 ps (ECO 2), at
+  ``u_refill_engine.beat[226]`` from ``dma_rsp_data[226]``. The fast-corner stage put a hold buffer on
+  that path. The same measure on spares-top-none reads -10.38 ps (``u_cluster_5/fetch_rsp_ready[3]``),
+  and release 1.2's ECO 2 read +16.18 ps, so the new partition views cost the top most of its margin
+  here and the spares the rest.
+- ECO 2's ``[frozen]`` table excepts the three dead gates by their synthesized names (``_40837_`` to
+  ``_40839_``). The top is synthesized again whenever the partition's timing view changes, and the gates
+  are now ``_34856_``, ``_40816_`` and ``_40817_``, so the frozen check fails on both lists.
+
+ECO 1's frozen check passes, and so does ``make check-clamps`` on the routed top. No whole sign-off was run
+at either level, nor the scan shift, power-off or bench simulations on the new netlists.
 
 Checks
 ------
