@@ -1,5 +1,6 @@
 # Cells of a spare group in the order they stand in the row, each with its input pins and the tie cell that
-# holds them. The outputs stay unconnected.
+# holds them. The outputs stay unconnected. AO22 and AOI22 are tied high, so that moving two inputs makes an
+# OR2 or a NOR2 of either, and OAI22 low, so that moving three makes an OAI21.
 set ::spare_group {
     tielo TIELOx1_ASAP7_75t_R    {}
     inv0  INVx1_ASAP7_75t_R      {A tielo}
