@@ -52,52 +52,49 @@ module region_table (
     merge_line = (old_line & ~mask) | (new_line & mask);
   endfunction
 
-  // ENTRY CLOCKS
-  // The table is written only by the driver, so each entry's registers take a gated clock that runs in reset
-  // and in the cycle that writes the entry.
-  logic [REGIONS-1:0] entry_write;
-  logic [REGIONS-1:0] entry_clk;
+  // TABLE CLOCK
+  // The table is written only by the driver, so its registers take a gated clock that runs in reset and in
+  // the cycles that write the table.
+  logic table_clk;
 
-  for (genvar r = 0; r < REGIONS; r++) begin : g_entry
-    assign entry_write[r] = write_valid && (write_index == r);
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (reset || write_valid),
+    .test_enable(test_mode),
+    .gated_clk  (table_clk)
+  );
 
-    clock_gate u_clock_gate (
-      .clk        (clk),
-      .enable     (reset || entry_write[r]),
-      .test_enable(test_mode),
-      .gated_clk  (entry_clk[r])
-    );
-
-    always_ff @(posedge entry_clk[r]) begin
-      if (reset) begin
+  always_ff @(posedge table_clk) begin
+    if (reset) begin
+      for (int r = 0; r < REGIONS; r++) begin
         base[r] <= '0;
         limit[r] <= '0;
         host_low[r] <= '0;
         host_high[r] <= '0;
         valid[r] <= 1'b0;
-      end else if (entry_write[r]) begin
-        case (write_field)
-          FIELD_BASE: begin
-            base[r] <= merge_line(base[r], write_data[31:6], strobe_mask[31:6]);
-          end
-          FIELD_LIMIT: begin
-            limit[r] <= merge_line(limit[r], write_data[31:6], strobe_mask[31:6]);
-          end
-          FIELD_HOST_LO: begin
-            host_low[r] <= merge_line(host_low[r], write_data[31:6], strobe_mask[31:6]);
-          end
-          FIELD_HOST_HI: begin
-            host_high[r] <= merge(host_high[r], write_data, strobe_mask);
-          end
-          FIELD_VALID: begin
-            if (write_strobe[0]) begin
-              valid[r] <= write_data[0];
-            end
-          end
-          default: begin
-          end
-        endcase
       end
+    end else if (write_valid) begin
+      case (write_field)
+        FIELD_BASE: begin
+          base[write_index] <= merge_line(base[write_index], write_data[31:6], strobe_mask[31:6]);
+        end
+        FIELD_LIMIT: begin
+          limit[write_index] <= merge_line(limit[write_index], write_data[31:6], strobe_mask[31:6]);
+        end
+        FIELD_HOST_LO: begin
+          host_low[write_index] <= merge_line(host_low[write_index], write_data[31:6], strobe_mask[31:6]);
+        end
+        FIELD_HOST_HI: begin
+          host_high[write_index] <= merge(host_high[write_index], write_data, strobe_mask);
+        end
+        FIELD_VALID: begin
+          if (write_strobe[0]) begin
+            valid[write_index] <= write_data[0];
+          end
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
