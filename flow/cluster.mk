@@ -109,7 +109,7 @@ $(CLUSTER_BUILD)/4_place.png: $(CLUSTER_BUILD)/4_place.def flow/cluster/picture.
 # Hold is repaired with a margin at the fast corner, which also covers the few picoseconds that hold inside
 # the partition loses in flat timing at the top.
 CLUSTER_STAGE_FILES = flow/cluster/report.tcl flow/common/kit.tcl flow/common/corners.tcl
-CLUSTER_CTS_SETTINGS = ALLOW_SLVT=1 CTS_MAX_SKEW=30 CTS_MAX_SLEW=60 CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
+CLUSTER_CTS_SETTINGS = ALLOW_SLVT=1 CTS_MAX_SKEW=35 CTS_MAX_SLEW=65 CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
     CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L' HOLD_MARGIN=15 SRAM_CLOCK_BUFFER=BUFx8_ASAP7_75t_L
 
 $(CLUSTER_BUILD)/5_cts.md5: $(CLUSTER_BUILD)/4_place.odb FORCE

@@ -15,10 +15,11 @@ bar_cells $::env(ALLOW_SLVT)
 # The scan enable stays free in the layout, so that shift paths between flops get hold repair.
 unset_case_analysis [get_ports scan_en]
 
+set block [ord::get_db_block]
+
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well apart from the registers.
 # Their clock pins leave the clock net here and join the register tree once it stands.
-set block [ord::get_db_block]
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -31,10 +32,13 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# The kit estimates clock wires at 51 ohm/um; the tree runs on M5 at about 19.
+# The kit estimates clock wires at 51 ohm/um; the tree runs on M5 at about 19. LVT buffers, and leaves
+# that aim at 65 ps of slew at the slow corner rather than the library's 37.5, take the tree from 1,100
+# buffers and 357 ps to about 350 buffers and 270 ps (runs/power-recovery.rst). Sign-off's limit on
+# clock-pin slew, 60 ps, is at the typical corner.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -no_inverters -max_skew $::env(CTS_MAX_SKEW)
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -no_inverters -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 set_propagated_clock [all_clocks]
 
 # SRAMs ON THE REGISTER TREE
