@@ -155,11 +155,17 @@ $(TOP_BUILD)/4_repair.odb: $(TOP_BUILD)/4_repair.md5
 $(TOP_BUILD)/4_repair.def: $(TOP_BUILD)/4_repair.odb
 
 # CLOCK TREE
+# The register tree takes the partition's buffers and slew aim; the trunk to the partitions takes LVT
+# buffers of the strongest fast-edge size.
+TOP_CTS_SETTINGS = CTS_MAX_SKEW=30 CTS_MAX_SLEW=60 CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
+    CTS_BUFFERS='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L' TRUNK_BUFFER=BUFx16f_ASAP7_75t_L \
+    PARTITION_GATE=ICGx4_ASAP7_75t_L REGISTER_DELAY_BUFFER=BUFx4_ASAP7_75t_L
+
 $(TOP_BUILD)/5_cts.md5: $(TOP_BUILD)/4_repair.odb FORCE
-	$(call stamp,$(TOP_BUILD)/4_repair.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/cts.tcl flow/yamuna_ic/balance.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
+	$(call stamp,$(TOP_BUILD)/4_repair.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/cts.tcl flow/yamuna_ic/balance.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),$(TOP_CTS_SETTINGS))
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.md5
-	$(call top_stage,5_cts,env $(TOP_ENV) $(LAYOUT_RUN) flow/yamuna_ic/cts.tcl)
+	$(call top_stage,5_cts,env $(TOP_ENV) $(TOP_CTS_SETTINGS) $(LAYOUT_RUN) flow/yamuna_ic/cts.tcl)
 
 # HOLD IN SHIFT MODE AND AT THE FAST CORNER
 # One session for each other case of mode and corner, each starting from the one before.
@@ -204,12 +210,17 @@ $(TOP_BUILD)/6_eco_slow.odb: $(TOP_BUILD)/6_eco_slow.md5
 	$(call top_stage,6_eco_slow,env $(TOP_ENV) ECO_STAGE=6_eco_slow ECO_FROM=6_route ECO_CORNER=slow ECO_SDC=$(TOP_SDC) \
 	    $(LAYOUT_RUN) flow/yamuna_ic/eco.tcl)
 
+# The fast session also puts delay cells on the AXI4-Lite outputs, for their hold against the top's timing
+# view: the view's +10 ps, with 4 ps kept for the difference between the session's estimate of the new nets
+# and their extracted wires.
+TOP_AXI_HOLD_SETTINGS = AXI_HOLD_TARGET=14 AXI_DELAY_CELL=HB4xp67_ASAP7_75t_R
+
 $(TOP_BUILD)/6_final.md5: $(TOP_BUILD)/6_eco_slow.odb FORCE
-	$(call stamp,$(TOP_BUILD)/6_eco_slow.odb $(TOP_CLUSTER_FAST_LIB) flow/yamuna_ic/eco.tcl flow/yamuna_ic/extract_def.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
+	$(call stamp,$(TOP_BUILD)/6_eco_slow.odb $(TOP_CLUSTER_FAST_LIB) flow/yamuna_ic/eco.tcl flow/yamuna_ic/axi_hold.tcl flow/yamuna_ic/extract_def.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),$(TOP_AXI_HOLD_SETTINGS))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.md5
 	$(call top_stage,6_eco_fast,env $(TOP_ENV) ECO_STAGE=6_final ECO_FROM=6_eco_slow ECO_CORNER=fast ECO_SDC=$(TOP_SDC) \
-	    ECO_FINAL=1 $(LAYOUT_RUN) flow/yamuna_ic/eco.tcl)
+	    ECO_FINAL=1 $(TOP_AXI_HOLD_SETTINGS) $(LAYOUT_RUN) flow/yamuna_ic/eco.tcl)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 
@@ -281,11 +292,26 @@ $(TOP_BUILD)/reports/ir_estimate.csv: $(TOP_BUILD)/4_stitch.odb $(TOP_BUILD)/bum
 $(TOP_BUILD)/4_place.png: $(TOP_BUILD)/4_place.def flow/yamuna_ic/picture.tcl
 	$(call top_stage,4_picture,env $(TOP_ENV) DEF=$(TOP_BUILD)/4_place.def IMAGE=$@ $(VIEWER_RUN) flow/yamuna_ic/picture.tcl)
 
+# AXI4-LITE OUTPUTS
+# Hold with and without the shared clock path's credit, and setup, at each output, at both corners. Hold
+# without credit must be at least the timing view's target of +10 ps.
+TOP_AXI_HOLD_MIN := 10
+AXI_REPORT_CORNERS := slow fast
+
+$(TOP_BUILD)/reports/axi_outputs_%.txt: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final_%.spef scripts/axi_output_timing.tcl
+	$(call top_stage,8_axi_outputs_$*,env $(TOP_ENV) FLOW_TOP=flow/yamuna_ic CORNER=$* REPORT=$@ HOLD_MIN=$(TOP_AXI_HOLD_MIN) \
+	    $(LAYOUT_RUN) scripts/axi_output_timing.tcl)
+
+.PHONY: yamuna_ic-axi-report
+yamuna_ic-axi-report: $(foreach corner,$(AXI_REPORT_CORNERS),$(TOP_BUILD)/reports/axi_outputs_$(corner).txt)
+	@grep -h '^worst' $^
+
 # CHECKS
 .PHONY: yamuna_ic yamuna_ic-synth yamuna_ic-floorplan yamuna_ic-pdn yamuna_ic-place yamuna_ic-cts yamuna_ic-route yamuna_ic-gds \
     yamuna_ic-scan yamuna_ic-stitch yamuna_ic-repair yamuna_ic-eco yamuna_ic-views yamuna_ic-ir yamuna_ic-picture yamuna_ic-sources yamuna_ic-check yamuna_ic-early yamuna_ic-design clean-yamuna_ic
 
-yamuna_ic: yamuna_ic-route yamuna_ic-eco yamuna_ic-gds yamuna_ic-views yamuna_ic-picture yamuna_ic-ir yamuna_ic-check
+yamuna_ic: yamuna_ic-route yamuna_ic-eco yamuna_ic-gds yamuna_ic-views yamuna_ic-picture yamuna_ic-ir yamuna_ic-check \
+    yamuna_ic-axi-report
 yamuna_ic-synth: $(TOP_BUILD)/1_synth.v
 yamuna_ic-floorplan: $(TOP_BUILD)/2_floorplan.odb
 yamuna_ic-pdn: $(TOP_BUILD)/3_pdn.odb

@@ -25,20 +25,25 @@ foreach term $gate_clocks {
 }
 
 # REGISTER TREE
-# The kit estimates clock wires at 51 ohm/um, while the tree will run on M5 at about 19.
+# The kit estimates clock wires at 51 ohm/um, while the tree will run on M5 at about 19. LVT buffers and
+# leaves that aim at 60 ps of slew at the slow corner keep the tree shallow, as in the partition.
 set_wire_rc -clock -layer M5
-set tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $tree_buffers -sink_clustering_enable
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -no_inverters \
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
 # PARTITION TRUNK
-# A root buffer beside the clock port drives a trunk east and west along the top row of the south strip, with
-# one buffer under each partition's clock pin that feeds the partition's gate and the next trunk buffer.
+# The trunk starts from the clock port at the middle of the strip and reaches the six partition clock gates
+# through three levels of buffers: one over the middle of each half's run to the port, one over the middle
+# of each half, and one for each partition midway between the half's middle and its partition. Every gate
+# is then 125 + 125 + 83 + 83 um of wire and four buffers from the port, whichever partition it serves.
+# The trunk's nets run on M6 and M7, and the nets of each level are routed to one length: the middle
+# partition's last wire runs out and back.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
 proc trunk_buffer {name input x y} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $::buffer_master $name]
-  $buffer setLocation $x $y
+  set buffer [odb::dbInst_create $block $::trunk_master $name]
+  $buffer setLocation [expr {round($x)}] $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
   set output [odb::dbNet_create $block ${name}_out]
@@ -46,40 +51,111 @@ proc trunk_buffer {name input x y} {
   [$buffer findITerm Y] connect $output
   return $output
 }
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set gate_y [lindex [[$block findInst u_cluster_clock_gate_0.u_icg] getLocation] 1]
-set centre [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set root_net [trunk_buffer partition_clock_root $clock_port_net $centre [expr {$gate_y - 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]]
-set sides {west {} east {}}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set trunk_y [expr {$gate_y - 2 * $row_height}]
+set die [$block getDieArea]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set gate_x {}
 foreach k {0 1 2 3 4 5} {
-  set x [lindex [[$block findInst u_cluster_clock_gate_$k.u_icg] getLocation] 0]
-  dict lappend sides [expr {$x < $centre ? "west" : "east"}] [list $k $x [expr {abs($x - $centre)}]]
-}
-dict for {side taps} $sides {
-  set feed $root_net
-  foreach tap [lsort -real -index 2 $taps] {
-    lassign $tap k x
-    set feed [trunk_buffer partition_clock_$k $feed [expr {$x + 4 * $dbu}] $gate_y]
-    [lindex $gate_clocks $k] connect $feed
-  }
+  lappend gate_x [lindex [[$block findInst u_cluster_clock_gate_$k.u_icg] getLocation] 0]
 }
 
-# GATED PARTITION CLOCKS
-# The kit's smallest gate would drive the partition's clock pin with a slow edge, which lengthens the
-# partition's insertion, so each gated clock gets a buffer beside the pin.
-foreach k {0 1 2 3 4 5} {
-  unset_dont_touch [get_nets -of_objects [get_pins u_cluster_$k/clk]]
-  insert_buffer -net [get_full_name [get_nets -of_objects [get_pins u_cluster_$k/clk]]] -load_pins [get_pins u_cluster_$k/clk] \
-    -buffer_cell BUFx12f_ASAP7_75t_R -buffer_name partition_clock_buffer_$k -net_name partition_clock_pin_$k
+# The register tree's root buffers leave the port's net here and join the trunk below.
+set register_roots {}
+foreach iterm [$clock_port_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "u_axi_clock_mux.u_mux"} {
+    lappend register_roots $iterm
+  }
 }
+foreach iterm $register_roots {
+  $iterm disconnect
+}
+
+set root_net [trunk_buffer partition_clock_root $clock_port_net $centre $trunk_y]
+set first_level {}
+set second_level {}
+set last_level {}
+foreach {side members} {west {0 1 2} east {3 4 5}} {
+  set middle [lindex $gate_x [lindex $members 1]]
+  set half_net [trunk_buffer partition_clock_${side}_1 $root_net [expr {($centre + $middle) / 2}] $trunk_y]
+  set middle_net [trunk_buffer partition_clock_${side}_2 $half_net $middle $trunk_y]
+  foreach k $members {
+    # The middle partition's buffer stands beside the half's middle buffer, so that the middle buffer's
+    # three loads lie evenly on its wire, and the router gives its wire to the gate the others' length.
+    set tap [trunk_buffer partition_clock_$k $middle_net [expr {($middle + [lindex $gate_x $k]) / 2.0}] $trunk_y]
+    [lindex $gate_clocks $k] connect $tap
+    lappend last_level [$tap getName]
+  }
+  lappend first_level [$half_net getName]
+  lappend second_level [$middle_net getName]
+}
+
+# REGISTER TREE ON THE TRUNK
+# The top's register tree hangs on the trunk's root beside the partitions' branches.
+foreach iterm $register_roots {
+  $iterm connect $root_net
+}
+
+set trunk_nets [lmap inst [get_cells partition_clock_*] { [[[sta::sta_to_db_inst $inst] findITerm Y] getNet] getName }]
+set_dont_touch [get_cells partition_clock_*]
+set_dont_touch [get_nets $trunk_nets]
+set_net_routing -layers M6-M7 [get_nets $trunk_nets]
+foreach level [list $first_level $second_level $last_level] {
+  set_net_routing -match_length 5 [get_nets $level]
+}
+puts "clock trunk: [llength $trunk_nets] nets, buffers at x [lmap inst [get_cells partition_clock_*] { format %.1f [expr {[lindex [[sta::sta_to_db_inst $inst] getLocation] 0] / double($dbu)}] }]"
+
+# PARTITION CLOCK GATES
+# Each gate drives its partition's clock pin straight. The RTL's gate is swapped for the LVT gate of four
+# times its drive, whose edge at the pin keeps the partition's insertion near its fastest.
+set gate_master [[ord::get_db] findMaster $::env(PARTITION_GATE)]
+foreach k {0 1 2 3 4 5} {
+  [$block findInst u_cluster_clock_gate_$k.u_icg] swapMaster $gate_master
+}
+set_dont_touch [get_cells u_cluster_clock_gate_*]
 set_propagated_clock [all_clocks]
 
 # BALANCE
+# The partitions' registers come about 230 ps after their pins, behind their gate and their own tree, which a
+# tree over the top's registers along the strip does not match. Delay buffers go ahead of the register tree's
+# roots, beside the trunk's root, until the two are level within 10 ps on average. They are cell delays, as
+# most of the partitions' path is, so the two stay level at the fast corner too.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 source [file dirname [info script]]/balance.tcl
-balance_partitions -placement
-balance_trees -placement
+set delay_master [[ord::get_db] findMaster $::env(REGISTER_DELAY_BUFFER)]
+set register_net $root_net
+set delays 0
+$root_net setDoNotTouch 0
+estimate_parasitics -placement
+while {1} {
+  set lags [partition_lag]
+  set mean [expr {[tcl::mathop::+ {*}$lags] / [llength $lags]}]
+  puts [format "partition registers against top registers: %s ps" [lmap lag $lags { format %.0f $lag }]]
+  if {$mean <= 10} break
+  if {[incr delays] > 24} {
+    error "the top's registers are still [format %.0f $mean] ps ahead of the partitions' after 24 delay buffers"
+  }
+  set buffer [odb::dbInst_create $block $delay_master register_clock_delay_$delays]
+  $buffer setLocation [expr {round($centre)}] [expr {$trunk_y - 2 * $row_height}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block register_clock_delay_net_$delays]
+  $output setSigType CLOCK
+  foreach iterm $register_roots {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $register_net
+  [$buffer findITerm Y] connect $output
+  set register_net $output
+  estimate_parasitics -placement
+}
+$root_net setDoNotTouch 1
+if {$delays} {
+  set_dont_touch [get_cells register_clock_delay_*]
+}
+puts "$delays delay buffers ahead of the register tree"
 
 # DIVIDED CLOCK
 # The AXI registers see the clock through the divider register, its clock-to-output delay, the clock mux and

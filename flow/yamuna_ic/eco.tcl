@@ -35,7 +35,13 @@ global_route -start_incremental
 if {$::env(ECO_CORNER) eq "slow"} {
   repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
 }
-repair_timing -hold -hold_margin 5
+# A session of one corner cannot see the other corner's setup, so hold repair mends only the ends that miss
+# its margin and pads no others.
+repair_timing -hold -hold_margin 5 -hold_missed_only
+if {$::env(ECO_CORNER) eq "fast"} {
+  source [file dirname [info script]]/axi_hold.tcl
+  puts "[repair_axi_output_hold $::env(AXI_HOLD_TARGET) $::env(AXI_DELAY_CELL)] delay cells at the AXI4-Lite outputs"
+}
 puts "[adopt_fetch_cells] repair cells on fetch nets kept in the VDD_HPU strip"
 detailed_placement
 check_placement -verbose

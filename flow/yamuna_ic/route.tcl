@@ -29,14 +29,6 @@ global_route -congestion_report_file $build/reports/6_congestion.rpt
 # estimates, keeping the hold buffers. Test mode and the scan enable are let go of their case analysis while
 # the long nets are repaired.
 estimate_parasitics -global_routing
-
-# CLOCK BALANCE ON ROUTED ESTIMATES
-# The routed trees come out slower than their placement estimates, and not by the same amount, so the
-# partitions and the top's registers are balanced again.
-source [file dirname [info script]]/balance.tcl
-puts "[balance_trees -global_routing] clock buffers added at global route"
-
-estimate_parasitics -global_routing
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
@@ -53,36 +45,11 @@ puts "[place_fill] cells of the strip moved to VDD_HPU after fill"
 detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
 check_placement -verbose
 
-# CLOCK BALANCE ON EXTRACTED WIRES
-# The estimates put the trunk's long wires on one layer, while the router takes the upper layers, so the
-# partitions come out early or late against the top's registers. On extracted wires each partition's clock
-# is moved by delay buffers until setup into it and out of it and hold at its fetch inputs leave the most
-# room, and the buffers that no partition needs come out of both trees. Each round routes the changed nets
-# again.
-set spef $build/6_route.spef
-read_extraction $spef $::env(SDC_FILE)
-for {set round 0} {$round < 3} {incr round} {
-  remove_fillers
-  global_route -start_incremental
-  set touched [balance_slack $spef]
-  if {![llength $touched]} {
-    global_route -end_incremental
-    place_fill
-    break
-  }
-  foreach name [lsort -unique $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_placement
-  global_route -end_incremental
-  place_fill
-  detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
-  check_placement -verbose
-  read_extraction $spef $::env(SDC_FILE)
-}
+# CLOCK BALANCE
+# The partitions' registers against the top's, on extracted wires, for the record.
+source [file dirname [info script]]/balance.tcl
+read_extraction $build/6_route.spef $::env(SDC_FILE)
+puts [format "partition registers against top registers: %s ps" [lmap lag [partition_lag] { format %.0f $lag }]]
 
 # REPORTS
 set report $build/reports/6_route_timing.txt
