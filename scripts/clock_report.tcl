@@ -160,6 +160,21 @@ if {![llength $sinks]} {
   error "no clock sinks in $level"
 }
 
+# A register that a generated clock reaches belongs to that clock's group alone, so the AXI4-Lite registers
+# behind the divider stay out of the core clock's figures.
+set generated_pins {}
+foreach sink $sinks {
+  lassign $sink clock group pin
+  if {$clock ne "core_clk"} {
+    dict set generated_pins [get_full_name $pin] $clock
+  }
+}
+set sinks [lmap sink $sinks {
+  lassign $sink clock group pin
+  if {$clock eq "core_clk" && [dict exists $generated_pins [get_full_name $pin]]} continue
+  set sink
+}]
+
 proc stats {values} {
   set total 0.0
   foreach value $values {
@@ -356,6 +371,28 @@ foreach clock $clocks {
   set high [tcl::mathfunc::max {*}$every]
   puts $file [format $row_format $clock "every sink" - [format %.1f $low] - [format %.1f $high] \
     [format %.1f [expr {$high - $low}]] - -]
+
+  # Means over every register and SRAM of the clock, over the top's own and over the partitions' alone
+  set means {}
+  foreach {name pattern} {"every register and SRAM" * "top's registers" "top registers" "partitions' registers and SRAMs" "u_cluster_*"} {
+    set total 0.0
+    set count 0
+    foreach sink $sinks {
+      lassign $sink sink_clock sink_group pin late
+      if {$sink_clock ne $clock || [string match "*clock divider" $sink_group] || [string match "* clock pin" $sink_group]} continue
+      if {![string match $pattern $sink_group]} continue
+      set total [expr {$total + $late}]
+      incr count
+    }
+    if {$count} {
+      puts $file [format "%-9s %-32s %6d mean %7.1f" $clock "$name" $count [expr {$total / $count}]]
+      dict set means $name [expr {$total / $count}]
+    }
+  }
+  if {[dict exists $means "top's registers"] && [dict exists $means "partitions' registers and SRAMs"]} {
+    puts $file [format "%-9s top's registers less the partitions' registers and SRAMs: %.1f ps" $clock \
+      [expr {[dict get $means "top's registers"] - [dict get $means "partitions' registers and SRAMs"]}]]
+  }
 }
 if {$unclocked} {
   puts $file "$unclocked register clock pins have no arrival and are left out"
