@@ -249,7 +249,7 @@ signoff: CHECK_TOP_NETLIST = $(TOP_BUILD)/6_final.v
 signoff: CHECK_CLUSTER_NETLIST = $(CLUSTER_BUILD)/6_final.v
 signoff: CHECK_VT_DESIGNS = $(TOP_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.def
 signoff: signoff-cluster signoff-yamuna_ic flat-timing flat-timing-block scan-sim checks bench-netlist \
-    yamuna_ic-axi-report abstract-check power-intent-check check-spares
+    yamuna_ic-axi-report abstract-check power-intent-check check-spares cluster-check-routed
 
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
@@ -292,6 +292,7 @@ ci-layout:
 	$(MAKE) -j1 ci-yamuna_ic
 
 ci-cluster: cluster cluster-final-equivalence
+	$(call listed_miss,cluster_routed_utilization,$(MAKE) cluster-check-routed)
 	python3 scripts/check_flow_results.py --level cluster \
 	    --timing $(CLUSTER_BUILD)/reports/6_final_func.txt $(CLUSTER_BUILD)/reports/6_final_scan_shift.txt \
 	    --drc $(CLUSTER_BUILD)/reports/6_final_drc.rpt

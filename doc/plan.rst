@@ -154,29 +154,35 @@ clocks. It is timed as such and has no synchronizer.
 Clock trees
 ~~~~~~~~~~~
 
-The top has two trees from ``clk``, built in this order.
+The partition's tree is built by the tree builder on the placed partition with LVT buffers, and its leaves
+aim at 65 ps of slew at the slow corner, which keeps sign-off's 60 ps limit at the typical corner. It has
+about 350 buffers in four or five levels above the 1,849 clock gates that synthesis infers, and about 270 ps
+of insertion at the slow corner. Each SRAM takes a buffer of its own on the net that feeds the nearest
+ungated register's leaf, so that it sees about the registers' latency.
 
-* The register tree feeds the top's own registers and clock gates. It is built by the tree builder on
-  the placed design and is balanced among the top's registers only.
-* The partition trunk runs from a root buffer beside the clock port along the top row of the south
-  strip, east and west. It has one buffer under each partition's clock pin, which feeds that partition's
-  clock gate and the next trunk buffer. Each gate stands under its partition's clock pin and drives the
-  pin through a buffer, since the kit's smallest gate gives a slow edge into the pin.
+The top has two trees from ``clk``, which share the trunk's root at the middle of the south strip.
 
-A partition's registers sit the insertion delay of its timing view after its clock pin (about 350 ps at
-the slow corner). On placement and global-route estimates the flow puts buffers ahead of each partition's
-gate until the six partitions are clocked within 20 ps of the latest, and then buffers ahead of the register
-tree until the mean arrival at the partitions' registers equals the mean arrival at the top's registers
-within 15 ps. The repairs of those stages then see clocks near their final place.
+* The partition trunk reaches the six partitions' clock gates through three levels of LVT buffers on M6
+  and M7: one over the middle of each half's run from the root, one over the middle of each half, and one
+  for each partition. Every gate is then four buffers and about 125 + 125 + 83 + 83 um of wire from the
+  root, whichever partition it serves, and the nets of each level are routed to one length. Each gate
+  stands under its partition's clock pin and, swapped for the LVT gate of four times the RTL's drive,
+  drives the pin straight.
+* The register tree feeds the top's own registers and clock gates. The tree builder builds it from the
+  trunk's root, with the partition's aim and buffers.
 
-The last balance is made on the routed top, extracted as sign-off extracts it. Each partition's clock is
-moved by whole delay buffers (about 35 ps at the slow corner and 19 ps at the fast one) to the place that
-leaves the most slack in the least of three figures: setup into the partition and setup out of it at the
-slow corner, and hold at its fetch inputs at the fast corner. The fetch inputs take no hold buffer at the
-top, because a buffer there spends the setup budget of the same path, so their hold rests on this balance
-alone. Buffers that no partition needs come out of both trees, so the partition that needs the least delay
-has none ahead of its gate. On the top of 5aeb23f the register tree kept 8 of its 13 delay buffers and the
-partitions' gates kept 0 to 6.
+A partition's registers sit the insertion of its timing view after its clock pin (about 230 ps), behind
+the trunk and the gate, while the register tree over the strip takes about 320 ps from the root. Delay
+buffers go ahead of the register tree's root until the two stand level on the placement's estimates (three
+in the top of release 1.3). They are cell delays, as most of the partitions' path is, so the two stay level
+at the fast corner as well.
+
+On the routed top, extracted as sign-off extracts it, the six partitions come out up to about 40 ps apart,
+since the routed legs and the loads at each level's ends are not quite alike. Each partition's last trunk
+buffer and gate then take the SLVT, LVT or RVT flavour of the same footprint, which moves its clock by 5 to
+8 ps a step without touching the wires, until the six stand within 4 ps of their median where a step
+allows. The register tree's delay buffers take the RVT or SLVT flavour in turn until the top's registers
+stand within 6 ps of the partitions' on average.
 
 The gates' enables leave six copies of the power sequencer's clock-run register, and the clamps' enables
 six copies of its clamp-open register, one for each partition, so that no enable has to reach all six

@@ -188,7 +188,7 @@ $(CLUSTER_BUILD)/6_final.png: $(CLUSTER_BUILD)/6_final.def flow/cluster/picture.
 .PHONY: cluster cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-picture \
     cluster-cts cluster-route cluster-views cluster-check cluster-check-routed cluster-early cluster-design clean-cluster
 
-cluster: cluster-place cluster-picture cluster-check $(CLUSTER_SIGNOFF_LIBS) cluster-route cluster-views cluster-check-routed
+cluster: cluster-place cluster-picture cluster-check $(CLUSTER_SIGNOFF_LIBS) cluster-route cluster-views
 cluster-synth: $(CLUSTER_BUILD)/1_synth.v
 cluster-floorplan: $(CLUSTER_BUILD)/2_floorplan.odb
 cluster-pdn: $(CLUSTER_BUILD)/3_pdn.odb

@@ -37,7 +37,7 @@ if {$::env(ECO_CORNER) eq "slow"} {
 }
 # A session of one corner cannot see the other corner's setup, so hold repair mends only the ends that miss
 # its margin and pads no others.
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_timing -hold -hold_margin 8 -hold_missed_only
 if {$::env(ECO_CORNER) eq "fast"} {
   source [file dirname [info script]]/axi_hold.tcl
   puts "[repair_axi_output_hold $::env(AXI_HOLD_TARGET) $::env(AXI_DELAY_CELL)] delay cells at the AXI4-Lite outputs"

@@ -45,11 +45,57 @@ puts "[place_fill] cells of the strip moved to VDD_HPU after fill"
 detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
 check_placement -verbose
 
-# CLOCK BALANCE
-# The partitions' registers against the top's, on extracted wires, for the record.
+# TRUNK TRIM
+# On extracted wires the six partitions' registers come out up to some 40 ps apart, since the routed legs and
+# the loads at each level's ends are not quite alike. Each partition's last trunk buffer and clock gate take
+# the SLVT, LVT or RVT flavour of their footprint, which moves its clock by about 5 to 8 ps a step without a
+# change to the wires, until every partition stands within 4 ps of the six's median where a step allows.
 source [file dirname [info script]]/balance.tcl
 read_extraction $build/6_route.spef $::env(SDC_FILE)
+set flavours {SL L R}
+proc trim_step {k direction} {
+  set block [ord::get_db_block]
+  foreach name [list partition_clock_$k u_cluster_clock_gate_$k.u_icg] {
+    set inst [$block findInst $name]
+    regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> cell flavour
+    set index [expr {[lsearch $::flavours $flavour] + $direction}]
+    if {$index < 0 || $index >= [llength $::flavours]} continue
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_[lindex $::flavours $index]]
+    $inst setDoNotTouch 1
+    return 1
+  }
+  return 0
+}
+for {set round 0} {$round < 4} {incr round} {
+  set lags [partition_lag]
+  puts [format "partition registers against top registers: %s ps" [lmap lag $lags { format %.0f $lag }]]
+  set median [lindex [lsort -real $lags] 2]
+  set moved 0
+  foreach lag $lags k {0 1 2 3 4 5} {
+    if {$lag < $median - 4} {
+      incr moved [trim_step $k 1]
+    } elseif {$lag > $median + 4} {
+      incr moved [trim_step $k -1]
+    }
+  }
+  if {!$moved} break
+}
+# The delay buffers ahead of the register tree take the RVT or SLVT flavour in turn, until the top's
+# registers stand within 6 ps of the partitions' on average.
+set delay_cells [lsort -dictionary [lmap inst [get_cells register_clock_delay_*] { get_full_name $inst }]]
+foreach name $delay_cells {
+  set lags [partition_lag]
+  set mean [expr {[tcl::mathop::+ {*}$lags] / [llength $lags]}]
+  if {abs($mean) <= 6} break
+  set inst [[ord::get_db_block] findInst $name]
+  regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> cell flavour
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_[expr {$mean > 0 ? "R" : "SL"}]]
+  $inst setDoNotTouch 1
+}
 puts [format "partition registers against top registers: %s ps" [lmap lag [partition_lag] { format %.0f $lag }]]
+puts "trunk cells: [lmap k {0 1 2 3 4 5} { list [[[[ord::get_db_block] findInst partition_clock_$k] getMaster] getName] [[[[ord::get_db_block] findInst u_cluster_clock_gate_$k.u_icg] getMaster] getName] }]"
 
 # REPORTS
 set report $build/reports/6_route_timing.txt
