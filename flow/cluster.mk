@@ -3,6 +3,7 @@ CLUSTER_BUILD := build/cluster
 CLUSTER_FILE_LIST ?= rtl/cluster.f
 CLUSTER_RTL = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' -e '^\s*[+-]' $(CLUSTER_FILE_LIST) 2>/dev/null)
 CLUSTER_SDC := constraints/cluster_func.sdc
+CLUSTER_SHIFT_SDC := constraints/cluster_scan_shift.sdc
 CLUSTER_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # A stage runs again only when the content of its inputs changes. Each stage's stamp holds the md5 of its
@@ -122,17 +123,42 @@ CLUSTER_ROUTE_SETTINGS = ALLOW_SLVT=1 HOLD_MARGIN=15
 $(CLUSTER_BUILD)/6_route.md5: $(CLUSTER_BUILD)/5_cts.odb FORCE
 	$(call stamp,$(CLUSTER_BUILD)/5_cts.odb flow/cluster/route.tcl $(CLUSTER_STAGE_FILES) $(CLUSTER_SDC),$(CLUSTER_ROUTE_SETTINGS))
 
-$(CLUSTER_BUILD)/6_final.odb: $(CLUSTER_BUILD)/6_route.md5
+$(CLUSTER_BUILD)/6_route.odb: $(CLUSTER_BUILD)/6_route.md5
 	$(call run_stage,6_route,env $(CLUSTER_ENV) $(CLUSTER_ROUTE_SETTINGS) $(LAYOUT_RUN) flow/cluster/route.tcl)
 
-$(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.v: $(CLUSTER_BUILD)/6_final.odb
+$(CLUSTER_BUILD)/6_route.spef: $(CLUSTER_BUILD)/6_route.odb
+
+# VT RECOVERY
+# Cells with setup slack to spare move to a higher threshold in both modes, checked at both corners on the
+# routed wires. The floor of 12 ps leaves sign-off, which reads a few ps worse, more than 5 ps, and hold
+# may not get worse below the flow's hold margin.
+CLUSTER_VT_SETTINGS = VT_CORNERS='slow fast' VT_POWER_CORNERS='typical slow' VT_SETUP_FLOOR=12 VT_HOLD_FLOOR=15 VT_BATCH=500
+CLUSTER_VT_INPUTS = $(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/6_route.spef flow/common/vt_recovery.tcl flow/common/kit.tcl \
+    $(CLUSTER_SDC) $(CLUSTER_SHIFT_SDC)
+CLUSTER_VT_ENV = VT_FROM=6_route VT_SPEF=$(CLUSTER_BUILD)/6_route.spef \
+    VT_MODES='func=$(CLUSTER_SDC) scan_shift=$(CLUSTER_SHIFT_SDC)' \
+    VT_MACRO_LEFS='$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_32x46.lef)' \
+    VT_MACRO_LIBS_SLOW='$(CLUSTER_SRAM_LIBS)' VT_MACRO_LIBS_FAST='$(CLUSTER_SRAM_LIBS)' VT_MACRO_LIBS_TYPICAL='$(CLUSTER_SRAM_LIBS)' \
+    VT_MOVES_OUT=$(CLUSTER_BUILD)/reports/vt_moves.txt VT_REPORT=$(CLUSTER_BUILD)/reports/vt_recovery.txt VT_FINAL=1
+CLUSTER_SRAM_LIBS = $(CLUSTER_BUILD)/lib/fakeram_256x128.lib $(CLUSTER_BUILD)/lib/fakeram_32x46.lib
+
+$(CLUSTER_BUILD)/6_vt.md5: $(CLUSTER_BUILD)/6_route.odb FORCE
+	$(call stamp,$(CLUSTER_VT_INPUTS),$(CLUSTER_VT_SETTINGS))
+
+$(CLUSTER_BUILD)/6_final.odb: $(CLUSTER_BUILD)/6_vt.md5
+	$(call run_stage,6_vt,env $(CLUSTER_ENV) $(CLUSTER_VT_SETTINGS) $(CLUSTER_VT_ENV) $(LAYOUT_RUN) flow/common/vt_recovery.tcl)
+
+$(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/6_final.v $(CLUSTER_BUILD)/reports/vt_recovery.txt: $(CLUSTER_BUILD)/6_final.odb
 
 # SHIFT MODE
 # Each stage times shift mode in a session of its own: setup at the slow corner, hold at the fast one.
-CLUSTER_SHIFT_SDC := constraints/cluster_scan_shift.sdc
 
 $(CLUSTER_BUILD)/reports/%_scan_shift.txt: $(CLUSTER_BUILD)/%.odb flow/cluster/timing.tcl $(CLUSTER_STAGE_FILES) $(CLUSTER_SHIFT_SDC)
 	$(call run_stage,$*_scan_shift,env $(CLUSTER_ENV) STAGE=$* MODE=scan_shift MODE_SDC=$(CLUSTER_SHIFT_SDC) $(LAYOUT_RUN) flow/cluster/timing.tcl)
+
+# The final layout's functional report comes from a session of its own as well.
+$(CLUSTER_BUILD)/reports/6_final_func.txt: $(CLUSTER_BUILD)/6_final.odb flow/cluster/timing.tcl $(CLUSTER_STAGE_FILES) $(CLUSTER_SDC)
+	$(call run_stage,6_final_func,env $(CLUSTER_ENV) STAGE=6_final MODE=func MODE_SDC=$(CLUSTER_SDC) $(LAYOUT_RUN) flow/cluster/timing.tcl)
 
 # GDS
 # The SRAMs have no layout and stay empty cells. The technology file's LEF paths are made absolute in a
@@ -194,7 +220,8 @@ cluster-scan: $(CLUSTER_BUILD)/3_scan.odb
 cluster-place: $(CLUSTER_BUILD)/4_place.odb
 cluster-picture: $(CLUSTER_BUILD)/4_place.png
 cluster-cts: $(CLUSTER_BUILD)/5_cts.odb $(CLUSTER_BUILD)/reports/5_cts_scan_shift.txt
-cluster-route: cluster-cts $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/reports/6_final_scan_shift.txt \
+cluster-route: cluster-cts $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/reports/6_final_func.txt \
+    $(CLUSTER_BUILD)/reports/6_final_scan_shift.txt \
     $(CLUSTER_BUILD)/6_final.gds $(CLUSTER_BUILD)/6_final.png
 cluster-views: $(CLUSTER_VIEWS)
 

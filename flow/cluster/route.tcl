@@ -49,18 +49,16 @@ global_connect
 check_placement -verbose
 
 # FINAL CHECKS
-drt::check_drc -output_file $reports/6_final_drc.rpt
-set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/6_final_drc.rpt]]]
+drt::check_drc -output_file $reports/6_route_check.rpt
+set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/6_route_check.rpt]]]
 puts "router violations after fill: $violations"
 
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/6_final.v
+write_db $build/6_route.odb
 
 # ROUTED TIMING
 # The timer keeps its estimates until the extraction comes back as SPEF.
 set_cut_resistances
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final_report.spef
-read_spef $build/6_final_report.spef
-report_stage 6_final func
+write_spef $build/6_route.spef
+read_spef $build/6_route.spef
+report_stage 6_route func
