@@ -412,7 +412,7 @@ set leakage_after [leakage_figures]
 # REPORT
 set handle [open $::env(VT_REPORT) w]
 puts $handle "Vt recovery from $::env(VT_FROM), corners $corners, modes [dict keys $modes]"
-puts $handle "setup floor $setup_floor ps, hold floor $hold_floor ps, batches of $batch_size"
+puts $handle "setup floor $setup_floor ps, hold floor $hold_floor ps, batches of $::env(VT_BATCH), a quarter of that in the second pass"
 if {[info exists ::env(VT_MOVES_IN)]} {
     puts $handle "moves taken from [file tail $::env(VT_MOVES_IN)], [llength $accepted] kept"
 }
@@ -485,7 +485,27 @@ puts $handle [format "%5s %7s %7s %8s %12s %12s %11s %10s" batch tried kept "put
 foreach row $batch_log {
     puts $handle [format "%5s %7s %7s %8s %12s %12s %11s %10s" {*}$row]
 }
+
+# The earlier session of a level whose corners are timed apart
+if {[info exists ::env(VT_EARLIER_REPORT)]} {
+    set earlier [open $::env(VT_EARLIER_REPORT)]
+    puts $handle ""
+    puts $handle "EARLIER SESSION"
+    puts $handle [read -nonewline $earlier]
+    close $earlier
+}
 close $handle
+
+# Worst slack of the session's scenes, in the form that the flow's checks read
+if {[info exists ::env(VT_TIMING_REPORT)]} {
+    set handle [open $::env(VT_TIMING_REPORT) w]
+    puts $handle [format "worst slack max %.2f" [tcl::mathfunc::min {*}[lmap pair [dict values $slacks_after] { lindex $pair 0 }]]]
+    puts $handle [format "worst slack min %.2f" [tcl::mathfunc::min {*}[lmap pair [dict values $slacks_after] { lindex $pair 1 }]]]
+    dict for {scene pair} $slacks_after {
+        puts $handle [format "%s setup %.2f hold %.2f" $scene {*}$pair]
+    }
+    close $handle
+}
 
 # FINAL DATABASE
 # The router's own check runs again on the swapped layout, which must show no more violations than the
