@@ -192,7 +192,7 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.md5
 
 # ECO ON THE ROUTED TOP
 # Hold at the slow corner in the functional mode, then at the fast corner, each in a session of its own on
-# extracted wires. The second writes the final database.
+# extracted wires.
 $(TOP_BUILD)/6_eco_slow.md5: $(TOP_BUILD)/6_route.odb FORCE
 	$(call stamp,$(TOP_BUILD)/6_route.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/eco.tcl flow/yamuna_ic/extract_def.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
 
@@ -200,14 +200,44 @@ $(TOP_BUILD)/6_eco_slow.odb: $(TOP_BUILD)/6_eco_slow.md5
 	$(call top_stage,6_eco_slow,env $(TOP_ENV) ECO_STAGE=6_eco_slow ECO_FROM=6_route ECO_CORNER=slow ECO_SDC=$(TOP_SDC) \
 	    $(LAYOUT_RUN) flow/yamuna_ic/eco.tcl)
 
-$(TOP_BUILD)/6_final.md5: $(TOP_BUILD)/6_eco_slow.odb FORCE
+$(TOP_BUILD)/6_eco_fast.md5: $(TOP_BUILD)/6_eco_slow.odb FORCE
 	$(call stamp,$(TOP_BUILD)/6_eco_slow.odb $(TOP_CLUSTER_FAST_LIB) flow/yamuna_ic/eco.tcl flow/yamuna_ic/extract_def.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.md5
-	$(call top_stage,6_eco_fast,env $(TOP_ENV) ECO_STAGE=6_final ECO_FROM=6_eco_slow ECO_CORNER=fast ECO_SDC=$(TOP_SDC) \
-	    ECO_FINAL=1 $(LAYOUT_RUN) flow/yamuna_ic/eco.tcl)
+$(TOP_BUILD)/6_eco_fast.odb: $(TOP_BUILD)/6_eco_fast.md5
+	$(call top_stage,6_eco_fast,env $(TOP_ENV) ECO_STAGE=6_eco_fast ECO_FROM=6_eco_slow ECO_CORNER=fast ECO_SDC=$(TOP_SDC) \
+	    $(LAYOUT_RUN) flow/yamuna_ic/eco.tcl)
 
-$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
+$(TOP_BUILD)/6_eco_fast.spef: $(TOP_BUILD)/6_eco_fast.odb
+
+# VT RECOVERY
+# Cells with setup slack to spare move to a higher threshold in every mode, one corner a session as in the
+# ECO stages. The slow session finds the moves against the setup floor, and the fast session takes them
+# again, puts back those that make hold worse below the ECO's hold margin, and writes the final database.
+TOP_VT_SETTINGS = VT_SETUP_FLOOR=12 VT_HOLD_FLOOR=5 VT_BATCH=500
+TOP_VT_INPUTS = $(TOP_BUILD)/6_eco_fast.odb $(TOP_BUILD)/6_eco_fast.spef flow/common/vt_recovery.tcl flow/common/kit.tcl \
+    flow/yamuna_ic/corners.tcl $(TOP_SDC) constraints/yamuna_ic_func_hpu_off.sdc $(TOP_SHIFT_SDC) $(TOP_CLUSTER_LEF)
+TOP_VT_ENV = VT_FROM=6_eco_fast VT_SPEF=$(TOP_BUILD)/6_eco_fast.spef VT_LEVEL_PROCS=flow/yamuna_ic/corners.tcl \
+    VT_MODES='func=$(TOP_SDC) func_hpu_off=constraints/yamuna_ic_func_hpu_off.sdc scan_shift=$(TOP_SHIFT_SDC)' \
+    VT_MACRO_LEFS=$(TOP_CLUSTER_LEF) VT_MACRO_LIBS_SLOW=$(TOP_CLUSTER_LIB) VT_MACRO_LIBS_FAST=$(TOP_CLUSTER_FAST_LIB) \
+    VT_MACRO_LIBS_TYPICAL=$(TOP_CLUSTER_TYPICAL_LIB)
+
+$(TOP_BUILD)/6_vt_slow.md5: $(TOP_BUILD)/6_eco_fast.odb FORCE
+	$(call stamp,$(TOP_VT_INPUTS) $(TOP_CLUSTER_LIB),$(TOP_VT_SETTINGS))
+
+$(TOP_BUILD)/reports/vt_moves_slow.txt: $(TOP_BUILD)/6_vt_slow.md5
+	$(call top_stage,6_vt_slow,env $(TOP_ENV) $(TOP_VT_SETTINGS) $(TOP_VT_ENV) VT_CORNERS=slow VT_POWER_CORNERS=slow \
+	    VT_MOVES_OUT=$@ VT_REPORT=$(TOP_BUILD)/reports/vt_recovery_slow.txt $(LAYOUT_RUN) flow/common/vt_recovery.tcl)
+
+$(TOP_BUILD)/6_final.md5: $(TOP_BUILD)/reports/vt_moves_slow.txt FORCE
+	$(call stamp,$(TOP_VT_INPUTS) $(TOP_BUILD)/reports/vt_moves_slow.txt $(TOP_CLUSTER_FAST_LIB) $(TOP_CLUSTER_TYPICAL_LIB) $(TOP_CLUSTER_LIB),$(TOP_VT_SETTINGS))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.md5
+	$(call top_stage,6_vt,env $(TOP_ENV) $(TOP_VT_SETTINGS) $(TOP_VT_ENV) VT_CORNERS=fast VT_POWER_CORNERS='typical slow' \
+	    VT_MOVES_IN=$(TOP_BUILD)/reports/vt_moves_slow.txt VT_MOVES_OUT=$(TOP_BUILD)/reports/vt_moves.txt \
+	    VT_EARLIER_REPORT=$(TOP_BUILD)/reports/vt_recovery_slow.txt VT_REPORT=$(TOP_BUILD)/reports/vt_recovery.txt \
+	    VT_TIMING_REPORT=$(TOP_BUILD)/reports/6_final_timing.txt VT_FINAL=1 $(LAYOUT_RUN) flow/common/vt_recovery.tcl)
+
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/reports/vt_recovery.txt: $(TOP_BUILD)/6_final.odb
 
 $(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.def flow/yamuna_ic/picture.tcl
 	$(call top_stage,6_picture,env $(TOP_ENV) DEF=$(TOP_BUILD)/6_final.def IMAGE=$@ $(VIEWER_RUN) flow/yamuna_ic/picture.tcl)

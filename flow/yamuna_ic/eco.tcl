@@ -57,7 +57,3 @@ report_checks -path_delay max -group_path_count 3 -digits 1 >> $report
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
 
 write_db $build/$stage.odb
-if {[info exists ::env(ECO_FINAL)] && $::env(ECO_FINAL)} {
-  write_def $build/6_final.def
-  write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/6_final.v
-}
