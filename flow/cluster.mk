@@ -131,8 +131,11 @@ $(CLUSTER_BUILD)/6_route.spef: $(CLUSTER_BUILD)/6_route.odb
 # VT RECOVERY
 # Cells with setup slack to spare move to a higher threshold in both modes, checked at both corners on the
 # routed wires. The floor of 12 ps leaves sign-off, which reads a few ps worse, more than 5 ps, and hold
-# may not get worse below the flow's hold margin.
-CLUSTER_VT_SETTINGS = VT_CORNERS='slow fast' VT_POWER_CORNERS='typical slow' VT_SETUP_FLOOR=12 VT_HOLD_FLOOR=15 VT_BATCH=500
+# may not get worse below the flow's hold margin. The scan enable is timed free, as routing repairs it.
+# Cells on the paths of the data ports stay, since the top's timing into the partition counts on slack
+# beyond the port budgets (a top built on a partition whose fetch paths had moved missed by 23 ps there).
+CLUSTER_VT_SETTINGS = VT_CORNERS='slow fast' VT_POWER_CORNERS='typical slow' VT_SETUP_FLOOR=12 VT_HOLD_FLOOR=15 VT_BATCH=500 \
+    VT_FREE_PORTS=scan_en VT_KEEP_PORTS='fetch_* refill_* inval_* miss_* status_idle rst_n'
 CLUSTER_VT_INPUTS = $(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/6_route.spef flow/common/vt_recovery.tcl flow/common/kit.tcl \
     $(CLUSTER_SDC) $(CLUSTER_SHIFT_SDC)
 CLUSTER_VT_ENV = VT_FROM=6_route VT_SPEF=$(CLUSTER_BUILD)/6_route.spef \

@@ -76,6 +76,10 @@ dict for {mode sdc} $modes {
         read_sdc $sdc
         set_propagated_clock [all_clocks]
     }
+    # Ports that the level's repair times free of their case analysis are timed so here too.
+    if {[info exists ::env(VT_FREE_PORTS)]} {
+        unset_case_analysis [get_ports $::env(VT_FREE_PORTS)]
+    }
 }
 
 # Worst setup and hold slack of each scene, in ps
@@ -115,6 +119,48 @@ proc path_neighbours {cases} {
                 if {$net eq ""} continue
                 foreach load [get_pins -quiet -of_objects $net] {
                     dict set found [get_full_name [get_property $load instance]] 1
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Instances on the paths from the matching input ports up to the first registers, and back from the
+# matching output ports, those registers included
+proc port_cone {patterns} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach bterm [$block getBTerms] {
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                set matched 1
+            }
+        }
+        if {$matched && [$bterm getNet] ne "NULL"} {
+            lappend queue [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
+        }
+    }
+    set found {}
+    set seen {}
+    for {set next 0} {$next < [llength $queue]} {incr next} {
+        lassign [lindex $queue $next] net direction
+        if {[dict exists $seen [$net getName],$direction]} continue
+        dict set seen [$net getName],$direction 1
+        foreach iterm [$net getITerms] {
+            set type [$iterm getIoType]
+            if {($direction eq "forward" && $type ne "INPUT") || ($direction eq "backward" && $type ne "OUTPUT")} continue
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            set known [dict exists $found $name]
+            dict set found $name 1
+            if {$known || [[$inst getMaster] isBlock]} continue
+            if {[llength [get_pins -of_objects [sta::find_instance $name] -filter is_register_clock]]} continue
+            foreach other [$inst getITerms] {
+                if {[$other getNet] eq "NULL" || [$other isSpecial]} continue
+                if {($direction eq "forward" && [$other getIoType] eq "OUTPUT") || ($direction eq "backward" && [$other getIoType] eq "INPUT")} {
+                    lappend queue [list [$other getNet] $direction]
                 }
             }
         }
@@ -209,7 +255,13 @@ if {[info exists ::env(VT_MOVES_IN)]} {
     close $handle
     puts "[llength $moves] moves read from $::env(VT_MOVES_IN)"
 } else {
-    set left {}
+    # Paths through the level's ports are timed against budgets, while the level above may count on the
+    # slack that they have. Cells on them stay, where the level names such ports.
+    set kept_ports {}
+    if {[info exists ::env(VT_KEEP_PORTS)]} {
+        set kept_ports [port_cone $::env(VT_KEEP_PORTS)]
+    }
+    set left {clock 0 ports 0}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set master [$inst getMaster]
@@ -227,10 +279,15 @@ if {[info exists ::env(VT_MOVES_IN)]} {
             dict incr left clock
             continue
         }
+        if {[dict exists $kept_ports $name]} {
+            dict incr left ports
+            continue
+        }
         lappend moves [list $name ${base}_ASAP7_75t_R]
         dict set original $name $master_name
     }
-    puts "[llength $moves] candidates, left alone on clock nets: [dict get [dict merge {clock 0} $left] clock]"
+    set candidates "[llength $moves] candidates, left alone on clock nets [dict get $left clock], on port paths [dict get $left ports]"
+    puts $candidates
 }
 
 # BATCHES
@@ -238,9 +295,12 @@ if {[info exists ::env(VT_MOVES_IN)]} {
 # instance whose worst path falls below the floor is put back, and so is one whose hold slack falls below
 # the hold floor and under its own value before the batch. Should a scene's worst slack then still fall
 # below both the floor and its value before the batch, as a changed pin load can cause, the whole batch
-# goes back. A register or gate that fails on RVT from SLVT is tried again on LVT in a later batch. The
-# stage stops when a batch keeps nothing or no move is left, after a second pass over the moves put back.
+# goes back. The scene's bound counts from the stage's start, less 0.1 ps: a register moved on the clock
+# net of the port budgets' reference register shifts that reference by a few hundredths of a ps. A register
+# or gate that fails on RVT from SLVT is tried again on LVT in a later batch. The stage stops when a batch
+# keeps nothing or no move is left, after a second pass over the moves put back.
 set searching [expr {![info exists ::env(VT_MOVES_IN)]}]
+set tolerance 0.1
 set accepted {}
 set batch_log {}
 set batch 0
@@ -276,7 +336,6 @@ while {[llength $moves] || ($searching && $pass == 1 && [llength $retries])} {
     }
     if {![llength $chosen]} break
 
-    set scenes_before [scene_slacks]
     set current {}
     foreach entry $chosen {
         lassign $entry setup name to hold
@@ -317,12 +376,14 @@ while {[llength $moves] || ($searching && $pass == 1 && [llength $retries])} {
         set worse {}
         dict for {scene pair} $scenes_after {
             lassign $pair setup hold
-            lassign [dict get $scenes_before $scene] setup_before hold_before
-            if {$setup < min($setup_floor, $setup_before) - 0.05} {
-                lappend worse [list $scene max [expr {min($setup_floor, $setup_before) - 0.05}]]
+            lassign [dict get $slacks_before $scene] setup_before hold_before
+            set setup_bound [expr {min($setup_floor, $setup_before) - $tolerance}]
+            set hold_bound [expr {min($hold_floor, $hold_before) - $tolerance}]
+            if {$setup < $setup_bound} {
+                lappend worse [list $scene max $setup_bound]
             }
-            if {$hold < min($hold_floor, $hold_before) - 0.05} {
-                lappend worse [list $scene min [expr {min($hold_floor, $hold_before) - 0.05}]]
+            if {$hold < $hold_bound} {
+                lappend worse [list $scene min $hold_bound]
             }
         }
         if {![llength $worse]} break
@@ -415,6 +476,8 @@ puts $handle "Vt recovery from $::env(VT_FROM), corners $corners, modes [dict ke
 puts $handle "setup floor $setup_floor ps, hold floor $hold_floor ps, batches of $::env(VT_BATCH), a quarter of that in the second pass"
 if {[info exists ::env(VT_MOVES_IN)]} {
     puts $handle "moves taken from [file tail $::env(VT_MOVES_IN)], [llength $accepted] kept"
+} else {
+    puts $handle $candidates
 }
 puts $handle ""
 puts $handle "Moves by family and flavour"
