@@ -314,16 +314,16 @@ ci-layout:
 ci-cluster: cluster cluster-final-equivalence yamuna_ic_eco2-rtl
 	python3 scripts/check_flow_results.py --level cluster \
 	    --timing $(CLUSTER_BUILD)/reports/6_final_func.txt $(CLUSTER_BUILD)/reports/6_final_scan_shift.txt \
-	    --drc $(CLUSTER_BUILD)/reports/6_final_drc.rpt
+	    --drc $(CLUSTER_BUILD)/reports/6_route_check.rpt $(CLUSTER_BUILD)/reports/6_final_drc.rpt
 	$(SIGNOFF) run signoff/cluster.toml --early $(CLUSTER_BUILD)/4_place.def -j $(THREADS) --out build/signoff/cluster.early
 
 ci-yamuna_ic: yamuna_ic
 	$(MAKE) yamuna_ic-final-equivalence
 	python3 scripts/check_flow_results.py --level yamuna_ic \
 	    --timing $(TOP_BUILD)/reports/4_repair_timing.txt $(TOP_BUILD)/reports/6_eco_slow_timing.txt \
-	    $(TOP_BUILD)/reports/6_final_timing.txt \
+	    $(TOP_BUILD)/reports/6_eco_fast_timing.txt $(TOP_BUILD)/reports/6_final_timing.txt \
 	    --drc $(TOP_BUILD)/reports/6_route_drc.rpt $(TOP_BUILD)/reports/6_eco_slow_drc.rpt \
-	    $(TOP_BUILD)/reports/6_final_drc.rpt
+	    $(TOP_BUILD)/reports/6_eco_fast_drc.rpt $(TOP_BUILD)/reports/6_final_drc.rpt
 	$(MAKE) yamuna_ic_eco1
 	$(MAKE) yamuna_ic_eco1-final-equivalence
 	python3 scripts/check_flow_results.py --level yamuna_ic_eco1 \
