@@ -54,7 +54,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_cluster := cluster.gds:$(CLUSTER_BUILD)/6_final.gds:GDS:-:6_gds_dates \
     cluster.lef:$(CLUSTER_BUILD)/cluster.lef:LEF:-:7_views_slow \
     $(foreach corner,$(HANDOFF_CORNERS),cluster_$(corner).lib:$(CLUSTER_BUILD)/cluster_$(corner).lib:Liberty:$(corner):7_views_$(corner)) \
-    cluster.v:$(CLUSTER_BUILD)/6_final.v:netlist:-:6_route \
+    cluster.v:$(CLUSTER_BUILD)/6_final.v:netlist:-:6_vt \
     $(foreach corner,$(HANDOFF_CORNERS),cluster_$(corner).spef:$(CLUSTER_BUILD)/6_final_$(corner).spef:SPEF:$(corner):7_views_$(corner)) \
     $(foreach mode,func scan_shift,cluster_$(mode).sdc:$(CLUSTER_BUILD)/cluster_$(mode).sdc:SDC:$(mode):7_sdc_$(mode)) \
     cluster.upf:upf/cluster.upf:UPF:-:source
