@@ -105,21 +105,26 @@ proc instance_slacks {inst} {
     list $setup $hold
 }
 
-# Instances on the nets of the paths that fall below a bound, from a list of {scene min_max bound}. A moved
-# cell has less input capacitance, so the paths through its driver become faster.
-proc path_neighbours {cases} {
+# Instances on the nets of the given paths and on the clock nets of their registers. A moved cell has less
+# input capacitance, so the paths through its driver become faster.
+proc path_neighbours {ends} {
     set found {}
-    foreach case $cases {
-        lassign $case scene min_max bound
-        set ends [find_timing_paths -path_delay $min_max -scenes $scene -slack_max $bound -group_path_count 200 \
-            -endpoint_path_count 1]
-        foreach end $ends {
-            foreach pin [[$end path] pins] {
-                set net [get_nets -quiet -of_objects $pin]
-                if {$net eq ""} continue
-                foreach load [get_pins -quiet -of_objects $net] {
-                    dict set found [get_full_name [get_property $load instance]] 1
+    foreach end $ends {
+        set pins [[$end path] pins]
+        set nets [lmap pin $pins { get_nets -quiet -of_objects $pin }]
+        # The clock nets of the launching and capturing registers, whose loads set their clock arrival
+        foreach pin [list [lindex $pins 0] [lindex $pins end]] {
+            set inst [get_property $pin instance]
+            if {$inst ne "" && [get_full_name $inst] ne ""} {
+                foreach clock_pin [get_pins -quiet -of_objects $inst -filter is_register_clock] {
+                    lappend nets [get_nets -quiet -of_objects $clock_pin]
                 }
+            }
+        }
+        foreach net $nets {
+            if {$net eq ""} continue
+            foreach load [get_pins -quiet -of_objects $net] {
+                dict set found [get_full_name [get_property $load instance]] 1
             }
         }
     }
@@ -166,6 +171,30 @@ proc port_cone {patterns} {
         }
     }
     return $found
+}
+
+# Endpoints within 1 ps above the floor or below it, with their slack, for setup (max) or hold (min)
+proc watched_endpoints {min_max floor} {
+    set watched {}
+    foreach end [find_timing_paths -path_delay $min_max -slack_max [expr {$floor + 1.0}] -group_path_count 100000 \
+        -endpoint_path_count 1] {
+        set pin [[$end path] pin]
+        dict set watched $pin [get_property $pin slack_$min_max]
+    }
+    return $watched
+}
+
+# Watched endpoints that fell below both the floor and their slack at the start, less the tolerance
+proc eroded_endpoints {watched min_max floor} {
+    global tolerance
+    set eroded {}
+    dict for {pin start} $watched {
+        set slack [get_property $pin slack_$min_max]
+        if {[string is double -strict $slack] && $slack < min($floor, $start) - $tolerance} {
+            lappend eroded $pin
+        }
+    }
+    return $eroded
 }
 
 # Flavour counts of the logic cells, taps, fill and macros left out
@@ -293,14 +322,20 @@ if {[info exists ::env(VT_MOVES_IN)]} {
 # BATCHES
 # Each batch takes the moves whose instances have the most setup slack, swaps them and times again. A moved
 # instance whose worst path falls below the floor is put back, and so is one whose hold slack falls below
-# the hold floor and under its own value before the batch. Should a scene's worst slack then still fall
-# below both the floor and its value before the batch, as a changed pin load can cause, the whole batch
-# goes back. The scene's bound counts from the stage's start, less 0.1 ps: a register moved on the clock
-# net of the port budgets' reference register shifts that reference by a few hundredths of a ps. A register
-# or gate that fails on RVT from SLVT is tried again on LVT in a later batch. The stage stops when a batch
-# keeps nothing or no move is left, after a second pass over the moves put back.
+# the hold floor and under its own value before the batch. Every endpoint that starts within 1 ps of a
+# floor or below it is watched as well: should one fall more than 0.1 ps below both the floor and its
+# slack at the start, the moves beside its path go back, and failing that the half of the batch that had
+# the least slack, again and again. Such an endpoint changes through no moved cell on its path: a moved
+# cell's smaller load speeds its driver, a slower edge on a side input sets the slew of a shared gate, and
+# a register moved on the clock net of the port budgets' reference register shifts that reference by a few
+# hundredths of a ps. A register or gate that fails on RVT from SLVT is tried again on LVT in a later
+# batch. The stage stops when a batch keeps nothing or no move is left, after a second pass over the moves
+# put back.
 set searching [expr {![info exists ::env(VT_MOVES_IN)]}]
 set tolerance 0.1
+set setup_watched [watched_endpoints max $setup_floor]
+set hold_watched [watched_endpoints min $hold_floor]
+puts "endpoints watched: [dict size $setup_watched] setup, [dict size $hold_watched] hold"
 set accepted {}
 set batch_log {}
 set batch 0
@@ -339,7 +374,7 @@ while {[llength $moves] || ($searching && $pass == 1 && [llength $retries])} {
     set current {}
     foreach entry $chosen {
         lassign $entry setup name to hold
-        dict set current $name [list [get_name [get_property [sta::find_instance $name] liberty_cell]] $to $hold]
+        dict set current $name [list [get_name [get_property [sta::find_instance $name] liberty_cell]] $to $hold $setup]
         swap $name $to
     }
     # Instances on one failing path all read that path's slack, so each round puts back the half of the
@@ -371,30 +406,30 @@ while {[llength $moves] || ($searching && $pass == 1 && [llength $retries])} {
             }
         }
     }
-    foreach step {neighbours all} {
-        set scenes_after [scene_slacks]
-        set worse {}
-        dict for {scene pair} $scenes_after {
-            lassign $pair setup hold
-            lassign [dict get $slacks_before $scene] setup_before hold_before
-            set setup_bound [expr {min($setup_floor, $setup_before) - $tolerance}]
-            set hold_bound [expr {min($hold_floor, $hold_before) - $tolerance}]
-            if {$setup < $setup_bound} {
-                lappend worse [list $scene max $setup_bound]
+    for {set step 0} {$step < 12 && [dict size $current]} {incr step} {
+        set setup_eroded [eroded_endpoints $setup_watched max $setup_floor]
+        set hold_eroded [eroded_endpoints $hold_watched min $hold_floor]
+        if {![llength $setup_eroded] && ![llength $hold_eroded]} break
+        if {$step == 0} {
+            set ends {}
+            if {[llength $setup_eroded]} {
+                lappend ends {*}[find_timing_paths -path_delay max -to $setup_eroded -group_path_count 1000 -endpoint_path_count 1]
             }
-            if {$hold < $hold_bound} {
-                lappend worse [list $scene min $hold_bound]
+            if {[llength $hold_eroded]} {
+                lappend ends {*}[find_timing_paths -path_delay min -to $hold_eroded -group_path_count 1000 -endpoint_path_count 1]
             }
+            set neighbours [path_neighbours $ends]
+            set back [lmap name [dict keys $current] { if {![dict exists $neighbours $name]} continue; set name }]
+        } else {
+            # The half of the moves left that had the least slack before the batch
+            set ranked [lsort -real -index 0 [lmap {name move} $current { list [lindex $move 3] $name }]]
+            set back [lmap entry [lrange $ranked 0 [expr {([llength $ranked] + 1) / 2 - 1}]] { lindex $entry 1 }]
         }
-        if {![llength $worse]} break
-        set neighbours [path_neighbours $worse]
-        puts "batch $batch: [lmap case $worse { lrange $case 0 1 }] fell below the floors, so its $step go back"
-        dict for {name move} $current {
-            if {$step eq "all" || [dict exists $neighbours $name]} {
-                swap $name [lindex $move 0]
-                dict unset current $name
-                incr put_back
-            }
+        puts "batch $batch: [llength $setup_eroded] setup and [llength $hold_eroded] hold endpoints fell, [llength $back] moves go back"
+        foreach name $back {
+            swap $name [lindex [dict get $current $name] 0]
+            dict unset current $name
+            incr put_back
         }
     }
     set scenes_after [scene_slacks]
