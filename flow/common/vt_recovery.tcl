@@ -357,9 +357,6 @@ while {[llength $moves] || ($searching && $pass == 1 && [llength $retries])} {
         dict set chosen_names [lindex $entry 1] 1
     }
     set moves [lmap move $moves { if {[dict exists $chosen_names [lindex $move 0]]} continue; set move }]
-    if {![llength $chosen]} {
-        set current {}
-    }
     if {$searching && ![llength $chosen] && $pass == 1 && [llength $retries]} {
         # A second pass tries the moves put back on a shared path again, in batches a quarter the size.
         set pass 2
@@ -464,7 +461,6 @@ close $handle
 # Each corner of the report gets a scene of the functional mode, added once the timing above is read.
 # Its leakage is read with the moves undone and again with them done.
 set power_mode [lindex [dict keys $modes] 0]
-set leakage {}
 foreach corner $::env(VT_POWER_CORNERS) {
     if {$corner ni $corners} {
         define_scene power_$corner -mode $power_mode -liberty [corner_libraries $corner] -spef routed
