@@ -782,6 +782,24 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - passed in 29 min 11 s; bench, coverage and mutants pass at both levels
+   * - vt-cluster-3 (vt-recovery)
+     - ebcaacb
+     - ``make cluster`` with the Vt stage; sign-off ``--only power`` and ``--only slack``
+     - +6.2 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0 router
+     - leakage 0.0760 to 0.0473 mW (sign-off), 20.86 mW in all; SLVT 3.6%, 44,701 cells
+   * - vt-top-3 (vt-recovery)
+     - ebcaacb
+     - ``make yamuna_ic`` on vt-cluster-3's views; sign-off ``--only power`` and ``--only slack``
+     - -12.4 (sign-off), -12.5 before the stage
+     - not read
+     - +6.4 (sign-off)
+     - 0
+     - 0 router
+     - leakage 0.0525 to 0.0228 mW (sign-off); SLVT 1.9%, 40,589 cells
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
