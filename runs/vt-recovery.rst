@@ -161,7 +161,8 @@ the fast ECO stage, which repairs hold and is not timed at the slow corner, the 
 ``u_refill_engine.beat[258]`` read -12.5 ps in sign-off. The cells on those paths do not move. Release
 1.2's top as handed over, built on release 1.2's partition, read +12.8 ps, so the miss comes with the
 rebuild on the new partition views and not from the stage. The router's check found no violation, and
-the Vt check reads 1.86% SLVT. Sign-off reads hold 0.4 ps lower after the stage, still above the 5 ps
+the Vt check reads 1.86% SLVT. The top's routed netlist is proved equal to its RTL (``make
+yamuna_ic-final-equivalence``). Sign-off reads hold 0.4 ps lower after the stage, still above the 5 ps
 floor, below which the stage holds hold where it found it.
 
 Checks of the stage
@@ -171,12 +172,13 @@ Checks of the stage
   of the partition's database, the stage stopped with ``pin A differs between INVx1_ASAP7_75t_L and
   INVx1_ASAP7_75t_R``.
 - A second ``make cluster`` ran no stage.
+- ``make scan-sim`` passed on both swapped netlists: 16 chains of 693 to 694 flops in the partition and
+  of 4,698 to 4,705 through the top and its six partitions.
 
 Not done
 --------
 
 - ECO 1 and ECO 2 start from the top's ``6_final`` and were not rebuilt, so the top as handed over, its
   frozen checks and its sign-off were not run on the new top.
-- The scan shift simulation, the power-off simulation and the netlist bench were not run again; the
-  swaps change no connection.
-- The top's own equivalence check, its flat timing and the timing view check were not run.
+- The power-off simulation and the netlist bench were not run again; the swaps change no connection.
+- The top's flat timing and the timing view check were not run.
