@@ -160,7 +160,8 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.md5
 # HOLD IN SHIFT MODE AND AT THE FAST CORNER
 # One session for each other case of mode and corner, each starting from the one before.
 # The fast corner's stages read the partition's fast view.
-$(TOP_BUILD)/5_hold_fast.md5 $(TOP_BUILD)/5_hold_shift_fast.md5 $(TOP_BUILD)/6_final.md5: $(TOP_CLUSTER_FAST_LIB)
+$(TOP_BUILD)/5_hold_fast.md5 $(TOP_BUILD)/5_hold_shift_fast.md5 $(TOP_BUILD)/6_eco_fast.md5 $(TOP_BUILD)/6_final.md5: \
+    $(TOP_CLUSTER_FAST_LIB)
 
 $(TOP_BUILD)/5_hold_shift.md5: $(TOP_BUILD)/5_cts.odb FORCE
 	$(call stamp,$(TOP_BUILD)/5_cts.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/hold.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl $(TOP_SHIFT_SDC),)
