@@ -295,7 +295,7 @@ ci-cluster: cluster cluster-final-equivalence
 	$(call listed_miss,cluster_routed_utilization,$(MAKE) cluster-check-routed)
 	python3 scripts/check_flow_results.py --level cluster \
 	    --timing $(CLUSTER_BUILD)/reports/6_final_func.txt $(CLUSTER_BUILD)/reports/6_final_scan_shift.txt \
-	    --drc $(CLUSTER_BUILD)/reports/6_final_drc.rpt
+	    --drc $(CLUSTER_BUILD)/reports/6_route_check.rpt $(CLUSTER_BUILD)/reports/6_final_drc.rpt
 	$(MAKE) check-spares-cluster
 	$(SIGNOFF) run signoff/cluster.toml --early $(CLUSTER_BUILD)/4_place.def -j $(THREADS) --out build/signoff/cluster.early
 
@@ -303,9 +303,10 @@ ci-yamuna_ic: yamuna_ic
 	$(MAKE) yamuna_ic-final-equivalence
 	python3 scripts/check_flow_results.py --level yamuna_ic \
 	    --timing $(TOP_BUILD)/reports/4_repair_timing.txt $(TOP_BUILD)/reports/6_eco_slow_timing.txt \
-	    $(TOP_BUILD)/reports/6_final_timing.txt $(TOP_BUILD)/reports/axi_outputs_slow.txt $(TOP_BUILD)/reports/axi_outputs_fast.txt \
+	    $(TOP_BUILD)/reports/6_eco_fast_timing.txt $(TOP_BUILD)/reports/6_final_timing.txt \
+	    $(TOP_BUILD)/reports/axi_outputs_slow.txt $(TOP_BUILD)/reports/axi_outputs_fast.txt \
 	    --drc $(TOP_BUILD)/reports/6_route_drc.rpt $(TOP_BUILD)/reports/6_eco_slow_drc.rpt \
-	    $(TOP_BUILD)/reports/6_final_drc.rpt
+	    $(TOP_BUILD)/reports/6_eco_fast_drc.rpt $(TOP_BUILD)/reports/6_final_drc.rpt
 	$(MAKE) check-spares-yamuna_ic
 	$(MAKE) check-clamps CHECK_TOP_NETLIST=$(TOP_BUILD)/6_final.v
 	$(MAKE) power-intent-check abstract-check

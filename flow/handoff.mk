@@ -54,7 +54,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_cluster := cluster.gds:$(CLUSTER_BUILD)/6_final.gds:GDS:-:6_gds_dates \
     cluster.lef:$(CLUSTER_BUILD)/cluster.lef:LEF:-:7_views_slow \
     $(foreach corner,$(HANDOFF_CORNERS),cluster_$(corner).lib:$(CLUSTER_BUILD)/cluster_$(corner).lib:Liberty:$(corner):7_views_$(corner)) \
-    cluster.v:$(CLUSTER_BUILD)/6_final.v:netlist:-:6_route \
+    cluster.v:$(CLUSTER_BUILD)/6_final.v:netlist:-:6_vt \
     $(foreach corner,$(HANDOFF_CORNERS),cluster_$(corner).spef:$(CLUSTER_BUILD)/6_final_$(corner).spef:SPEF:$(corner):7_views_$(corner)) \
     $(foreach mode,func scan_shift,cluster_$(mode).sdc:$(CLUSTER_BUILD)/cluster_$(mode).sdc:SDC:$(mode):7_sdc_$(mode)) \
     cluster.upf:upf/cluster.upf:UPF:-:source
@@ -62,7 +62,7 @@ HANDOFF_cluster := cluster.gds:$(CLUSTER_BUILD)/6_final.gds:GDS:-:6_gds_dates \
 HANDOFF_yamuna_ic := yamuna_ic.gds:$(TOP_BUILD)/6_final.gds:GDS:-:6_gds_dates \
     yamuna_ic.lef:$(TOP_BUILD)/yamuna_ic.lef:LEF:-:7_views_slow \
     $(foreach corner,$(HANDOFF_CORNERS),yamuna_ic_$(corner).lib:$(TOP_BUILD)/yamuna_ic_$(corner).lib:Liberty:$(corner):7_views_$(corner)) \
-    yamuna_ic.v:$(TOP_BUILD)/6_final.v:netlist:-:6_eco_fast \
+    yamuna_ic.v:$(TOP_BUILD)/6_final.v:netlist:-:6_vt \
     $(foreach corner,$(HANDOFF_CORNERS),yamuna_ic_$(corner).spef:$(TOP_BUILD)/6_final_$(corner).spef:SPEF:$(corner):7_extract_$(corner)) \
     $(foreach mode,func func_hpu_off scan_shift,yamuna_ic_$(mode).sdc:$(TOP_BUILD)/yamuna_ic_$(mode).sdc:SDC:$(mode):7_sdc_$(mode)) \
     yamuna_ic.upf:$(TOP_UPF):UPF:-:source
