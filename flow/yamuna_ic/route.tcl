@@ -81,17 +81,20 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {!$moved} break
 }
-# The delay buffers ahead of the register tree take the RVT or SLVT flavour in turn, until the top's
-# registers stand within 6 ps of the partitions' on average.
+# The delay buffers ahead of the register tree take the RVT or SLVT flavour in turn, until the partitions'
+# registers stand 14 to 26 ps after the top's on average, by their views. Timed flat, the partitions' own
+# trees come out about 20 ps earlier than their views give, so the two then stand level. The fetch inputs
+# into a partition, which carry the top's 330 ps and its port buffer against the partition's 400 ps budget,
+# gain by it, and the fetch outputs keep over 100 ps.
 set delay_cells [lsort -dictionary [lmap inst [get_cells register_clock_delay_*] { get_full_name $inst }]]
 foreach name $delay_cells {
   set lags [partition_lag]
   set mean [expr {[tcl::mathop::+ {*}$lags] / [llength $lags]}]
-  if {abs($mean) <= 6} break
+  if {abs($mean - 20) <= 6} break
   set inst [[ord::get_db_block] findInst $name]
   regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> cell flavour
   $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_[expr {$mean > 0 ? "R" : "SL"}]]
+  $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_[expr {$mean > 20 ? "R" : "SL"}]]
   $inst setDoNotTouch 1
 }
 puts [format "partition registers against top registers: %s ps" [lmap lag [partition_lag] { format %.0f $lag }]]
