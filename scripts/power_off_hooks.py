@@ -404,12 +404,13 @@ def clamp_ports(instances):
     return clamps
 
 
-# The elaborated RTL's instances are read as a netlist: its wires and its cell and partition instances
+# The elaborated RTL's instances that the clamp search needs are read as a netlist: its wires, the
+# partitions and the clamp cells. Other cells, such as a clock gate whose enable is an expression, stay out.
 def elaborated_instances(path):
     with open(path) as handle:
         text = re.sub(r"/\*.*?\*/", " ", handle.read(), flags=re.S)
-    statements = re.findall(r"^\s*(?:wire\b[^;]*;|(?:cluster|[A-Za-z0-9]+_ASAP7_75t_(?:R|L|SL))\s+\\?\S+\s*\(.*?\);)",
-                            text, re.S | re.M)
+    statements = re.findall(r"^\s*(?:wire\b[^;]*;|(?:cluster\s+\\?\S+|[A-Za-z0-9]+_ASAP7_75t_(?:R|L|SL)\s+\\?u_clamp_\S+)"
+                            r"\s*\(.*?\);)", text, re.S | re.M)
     netlist = "module elaborated;\n" + "\n".join(statement.strip() for statement in statements) + "\nendmodule\n"
     reader = check_clamps.Reader(check_clamps.tokenize(netlist))
     module = check_clamps.Module("elaborated")
@@ -459,6 +460,12 @@ def main():
             shifts = chain_length(arguments.chains) + SHIFT_MARGIN
         top_state, top_srams = split_cells(top_cells, state_cells)
         state, srams = split_cells(cells, state_cells)
+        # Spare flops drive nothing and take a tied input, so their state reaches no logic. They are left
+        # out of both counts: the partitions' spares hold no chain that could flush them with the supply
+        # off, and the top's spares in the VDD_HPU strip have their clock tied and are never written.
+        spares = [name for name, cell in top_state + state if name.startswith("spare_")]
+        top_state = [(name, cell) for name, cell in top_state if not name.startswith("spare_")]
+        state = [(name, cell) for name, cell in state if not name.startswith("spare_")]
         clamps = clamp_ports(top_instances)
         buffers = [name for cell, name in top_cells if BUFFER_NAME.match(name)]
         outputs = [name for name, direction in ports.items() if direction == "output"]
@@ -491,7 +498,8 @@ def main():
     top_bits = sum(register.bits() for register in top_registers) + len(top_state)
     print(f"HOOKS {arguments.form}: partition {len(registers) + len(state)} registers ({partition_bits} bits), "
           f"{len(srams)} SRAMs, {len(outputs)} outputs; top {len(top_registers) + len(top_state)} always-on "
-          f"registers ({top_bits} bits), {len(buffers)} fetch-port buffers, {len(clamps)} clamps")
+          f"registers ({top_bits} bits), {len(buffers)} fetch-port buffers, {len(clamps)} clamps; "
+          f"{len(spares)} spare flops left out")
     return 0
 
 
