@@ -277,3 +277,82 @@ handed over, and the RTL of releases 1.0 and 1.1 keeps it.
      - Bench run ``+test=errors``, which walks every row of the write rules with INVAL_BUSY clear and
        held set. It fails on release 1.1's RTL and ECO 1's netlist on this row alone, and passes on
        ECO 2's RTL and routed netlist.
+
+Release 1.3 is a new base, laid out again for power. Its work order was reviewed before the work began,
+for its budgets and limits, and the findings below come from that review and from release 1.2's records.
+Each row names the run that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A fresh clone runs ``signoff run signoff/yamuna_ic_eco2.toml --only design,bench`` and stops with
+       "there is no file build/yamuna_ic_eco2/rtl/top/config_regs.sv": the INVALIDATE fix lived only as a
+       patch on a build copy, and the partition's design file named that copy.
+     - serious
+     - The change stands in ``rtl/top/config_regs.sv``, and no design file names a file under build/.
+     - Runs rt-bench and rt-bench2 (15 of 15 on rtl/), ci-run-19 from a clean clone.
+   * - P2
+     - The top's registers sat 653.2 ps (78.4% of the period) behind the clock port, behind nine delay
+       buffers, and counted from the mean over every register of the block the fetch inputs of
+       ``u_cluster_4`` read -24.4 ps of setup.
+     - serious
+     - A designed trunk of three LVT levels to every partition's gate, a partition tree with LVT buffers
+       and a 65 ps aim, and the register tree levelled to the partitions by delay buffers and Vt trims.
+     - Run clock-report-13: flat mean 535.9 ps, top less partitions +3.3 ps; flat-timing-block +9.6 ps.
+   * - P3
+     - The next functional change needs new gates on the base layers, since neither level has spare cells
+       (ECO 2 could not be made in metal alone).
+     - serious
+     - Spare groups at both levels, placed before routing, with a project check of count, mix, distance,
+       ties and chains.
+     - ``make check-spares`` on both levels, and its six planted faults (runs/spares.rst).
+   * - P4
+     - Power was never broken down by part, so nothing showed that the clock buffers took 54% of the
+       partition's logic power and that the region table's 2,020 registers burned 2.96 mW unwritten.
+     - minor
+     - A baseline by part and by contributor before any change (runs/power-baseline.rst), and the same
+       figures for release 1.3.
+     - Runs base-power-cluster, base-power-top, cluster-r13-1, yamuna-ic-r13-1.
+   * - P5
+     - Region table: 2,020 registers behind a synchronous reset ahead of their enable got no clock gate.
+     - minor
+     - One gated clock for the table, open in reset and on a table write (RTL). One gate for each entry
+       overflowed global routing and was taken back.
+     - Runs rt-bench2, yamuna-ic-r13-1 (bench, mutants, equivalence), standby-13.
+   * - P6
+     - Spares of about 40 um2 against the partition's 31 um2 in hand under its die goal, at 528 rows.
+     - serious
+     - The spares went in only with the clock tree's cut of about 170 um2 of buffers. The routed
+       partition then stands at 62.4% of its core, under the floorplan check's 62.5%, which stays listed.
+     - cluster-r13-1 (die 22,569 um2), ``make cluster-check-routed``.
+   * - P7
+     - The clock figures to beat came from the layouts before the outline change.
+     - serious
+     - Every clock figure was measured again on release 1.2's layouts before any change.
+     - Run base-clock-1-2.
+   * - P8
+     - "Every core_clk sink" took in the divide-by-2 register, which must lead the AXI4-Lite registers, and
+       the AXI4-Lite registers sat in the core clock's group.
+     - serious
+     - The clock report shows the divider on its own and counts the AXI4-Lite registers under ``axi_clk``
+       alone.
+     - Run clock-report-13.
+   * - P9
+     - The order asked for an empty pending list with the release bars while letting a missed target stand
+       in the pending list.
+     - serious
+     - Release 1.3's own targets are no locked goals; a miss stands under a key of the project's own with
+       its figure and cause, and no row stands under a sign-off check.
+     - signoff/pending at release; runs/power-recovery.rst.
+   * - P10
+     - Each spare group was to hold a MUX2, which the kit's 7.5-track library does not have.
+     - minor
+     - The mix is the kit's: inverters, NAND2, NOR2, AOI22, OAI22, AO22 and a flop, with its tie cells.
+     - ``make check-spares``.

@@ -16,11 +16,12 @@ timing views below). Each folder holds a generated ``MANIFEST.tsv``, which lists
 corner or mode, its SHA-256, the stage run that wrote it and the commit whose sources built it. Two
 builds of one commit give the same manifest.
 
-The top is handed over as ECO 2 left it (``build/yamuna_ic_eco2``). ECO 1 put delay cells on the released
-routed top's AXI4-Lite output paths, which give those outputs hold margin against the top's own timing
-view (see Using the timing views below). ECO 2 then changed three gates of that layout, so that a write
-of INVALIDATE without byte lane 0 is answered as the interface specification gives (see Known deviation in
-releases 1.0 and 1.1 below). Every view of the top comes from ECO 2's database. The partition is handed over as released.
+Release 1.3 hands over both levels as their own flows leave them (``build/cluster`` and
+``build/yamuna_ic``). The top's flow gives the AXI4-Lite outputs their hold margin against the top's own
+timing view (see Using the timing views below), which release 1.1 had from ECO 1, and its RTL answers a
+write of INVALIDATE without byte lane 0 as the interface specification gives, which release 1.2 had from
+ECO 2 (see Known deviation in releases 1.0 and 1.1 below). Both levels carry spare cells for a later change
+in metal alone (see Spare cells below).
 
 .. list-table::
    :header-rows: 1
@@ -83,14 +84,14 @@ The views were checked against the routed netlists in one context (run abstract-
 in a wrapper that drives its pins straight, ``clk`` is ideal at the view's pin, and the port budgets of the
 level's functional constraints count from that ``clk`` edge, since a view has no register to count from.
 In that context the worst setup and hold slack of every port group at the slow and fast corners agrees
-with the routed netlist within 2.0 ps (1.3 ps at most on the hand-off layouts, run eco1-axi-hold, whose
-least sign-off setup slack is +13.0 ps).
+with the routed netlist within 2.0 ps (1.1 ps at most in the partition and 1.3 ps at the top on the
+hand-off layouts of release 1.3, run checks-13).
 Integration should time the views in the same way.
 
 - The top's view has ``clk`` as its only clock pin, and relates the AXI4-Lite pins to it. The master's
   clock ``axi_clk_out`` rises on every second ``clk`` edge, so an AXI4-Lite transfer has two ``clk``
   cycles, and its budgets count from ``axi_clk_out``, whose latency the view does not give (the routed
-  netlist of yamuna-ic-outline-2 in the sessions of the timing view check):
+  netlist of release 1.3 in the sessions of the timing view check, run checks-13):
 
   .. list-table::
      :header-rows: 1
@@ -100,24 +101,24 @@ Integration should time the views in the same way.
        - slow
        - fast
      * - late
-       - 750.2 ps
-       - 385.9 ps
+       - 574.5 ps
+       - 315.3 ps
      * - early
-       - 657.2 ps
-       - 339.2 ps
+       - 500.4 ps
+       - 275.8 ps
      * - credit for the clock path shared with the AXI4-Lite registers
-       - 76.9 ps
-       - 38.5 ps
+       - 70.8 ps
+       - 37.2 ps
 
   ``constraints/yamuna_ic_abstract.sdc`` writes this context out. The view cannot credit the clock path
   that ``axi_clk_out`` shares with the registers behind the AXI4-Lite ports, so against the view those
   ports are pessimistic by the credit in the table. A copy of the view with arcs from ``clk`` to
   ``axi_clk_out`` carries the latency, but not the credit (run record Timing views against the routed
-  netlists, section Forwarded clock in the top's view). On the released top the AXI4-Lite outputs read
-  -13.7 ps of hold against the view at the fast corner, so ECO 1 adds one delay cell to each output path
-  that needed it. Against the hand-off view they now read +16.7 ps of hold at the fast corner and +44.2 ps
-  at the slow one, with the 8 ps uncertainty and without the credit, and +425.3 ps of setup at the slow
-  corner (run eco1-axi-hold).
+  netlists, section Forwarded clock in the top's view). The top's flow therefore puts a delay cell on
+  each output path that needs one, in its fast-corner session, until the output holds with 14 ps without
+  the credit. Against the hand-off view they read +31.1 ps of hold at the fast corner and +86.8 ps at the
+  slow one, with the 8 ps uncertainty and without the credit, and +535.0 ps of setup at the slow corner
+  (run checks-13, ``make yamuna_ic-axi-report``).
 - ``rst_n``, ``rst_axi_n`` and ``hpu_power_ok`` are asynchronous. Their bound to the first synchronizer
   stage is met inside the block, and the view's arcs on them must not be used.
 - ``scan_in`` carries no data in functional mode.
@@ -127,18 +128,18 @@ Port budgets and their clock reference
 
 Sign-off counts each port budget of the top from one of the top's own registers, the one nearest their
 mean clock arrival, and the top's SDC files name it. The budgets hold against that reference. The
-partitions' registers are clocked later, by 33.4 ps on average at the slow corner and 36.3 ps at the fast
-one (run clock-insertion-2). Against the top's own registers, flat timing of the released layout reads
-+10.6 ps of setup, at the fetch inputs of ``u_cluster_4``, and +9.4 ps of hold (run checks-outline-2). If
-the chip's clock tree were balanced to the mean over every register of the block instead, and the fetch
-budgets counted from there, the same fetch inputs would read -24.4 ps of setup (run flat-timing-block).
-The run record Flat timing gives both sets of figures. The partition's SDC files count its budgets from
-one of its own registers in the same way.
+partitions' registers and the top's are clocked level: timed flat, the mean over the partitions' registers
+and SRAMs is 3.3 ps before the mean over the top's registers at the slow corner and 17.6 ps after it at the
+fast one (run clock-report-13). Flat timing reads +9.6 ps of setup and +8.2 ps of hold with the budgets
+counted from the top's reference, and the same with the fetch budgets counted from the mean over every
+register of the block (runs flat-timing-13 and flat-timing-block-13). The partition's SDC files count its
+budgets from one of its own registers in the same way.
 
 Clock reference of the fetch ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The six partitions are not clocked level with each other, so each cluster of the core array should take
+The six partitions are clocked within 7.2 ps of each other at the slow corner but not at the fast one, so
+each cluster of the core array should take
 the clock reference of its fetch ports from the registers behind the partition it faces. These are the
 registers that start a path to the partition's fetch outputs (144 in each partition) or end a path from
 its fetch inputs (273), 405 in all, since 12 do both. The table gives the arrival of the rising edge of
@@ -146,7 +147,7 @@ its fetch inputs (273), 405 in all, since 12 do both. The table gives the arriva
 parasitics of each partition and the derates of the functional constraints. Late arrivals carry the late
 derate (1.05) and early arrivals the early one (0.95). A setup check takes the late arrival at the
 launching register and the early one at the capturing register, and a hold check the other way round. The
-figures come from run fetch-clock-reference (``make fetch-clock-reference``).
+figures come from run fetch-clock-reference-13 (``make fetch-clock-reference``).
 
 .. list-table::
    :header-rows: 1
@@ -158,44 +159,43 @@ figures come from run fetch-clock-reference (``make fetch-clock-reference``).
      - fast, late
      - fast, early
    * - ``u_cluster_0``
-     - 725.0, 731.7, 738.8
-     - 626.3, 632.0, 637.9
-     - 409.2, 417.0, 421.3
-     - 357.7, 362.7, 366.1
+     - 522.3, 535.7, 553.3
+     - 452.6, 462.2, 479.8
+     - 327.9, 337.1, 347.6
+     - 285.0, 292.1, 302.6
    * - ``u_cluster_1``
-     - 743.7, 750.4, 757.5
-     - 645.8, 651.5, 657.4
-     - 406.1, 413.8, 418.2
-     - 356.0, 361.1, 364.5
+     - 518.2, 531.6, 549.2
+     - 449.9, 459.6, 477.2
+     - 303.3, 312.6, 323.0
+     - 264.1, 271.2, 281.7
    * - ``u_cluster_2``
-     - 731.9, 738.6, 745.7
-     - 633.3, 639.0, 644.9
-     - 380.0, 387.8, 392.1
-     - 332.6, 337.6, 341.0
+     - 519.0, 532.4, 550.0
+     - 450.0, 459.6, 477.2
+     - 320.3, 329.6, 340.1
+     - 278.5, 285.6, 296.2
    * - ``u_cluster_3``
-     - 744.3, 751.0, 758.1
-     - 644.7, 650.4, 656.3
-     - 387.7, 395.4, 399.8
-     - 339.4, 344.5, 347.9
+     - 524.4, 537.9, 555.5
+     - 454.7, 464.3, 481.9
+     - 335.3, 344.5, 355.0
+     - 291.6, 298.8, 309.3
    * - ``u_cluster_4``
-     - 710.4, 717.1, 724.2
-     - 615.2, 620.9, 626.8
-     - 391.4, 399.1, 403.4
-     - 342.5, 347.5, 350.9
+     - 517.3, 530.7, 548.3
+     - 449.1, 458.7, 476.4
+     - 309.7, 318.9, 329.4
+     - 269.7, 276.8, 287.3
    * - ``u_cluster_5``
-     - 712.8, 719.5, 726.6
-     - 616.8, 622.5, 628.4
-     - 407.4, 415.2, 419.5
-     - 356.4, 361.5, 364.9
+     - 519.0, 532.4, 550.0
+     - 450.1, 459.7, 477.3
+     - 328.8, 338.1, 348.5
+     - 286.1, 293.2, 303.8
 
-The mean late arrival spans 33.9 ps over the six partitions at the slow corner and 29.2 ps at the fast one,
-and the order changes between the corners: ``u_cluster_3`` and ``u_cluster_1`` are the latest at the slow
-corner and ``u_cluster_0`` at the fast one, while ``u_cluster_4`` is the earliest at the slow corner and
-``u_cluster_2`` at the fast one. A cluster's reference must therefore be taken at each corner, not scaled
-from one to the other. Within a partition the fetch-port registers span 14 ps or less. Measured as the
-mean of early and late arrival, which is what a reference register stands for, they sit 15.8 to 47.7 ps
-after the mean of the top's own registers, near which sign-off's reference lies, at the slow corner
-(653.2 ps) and 20.0 to 47.2 ps after it at the fast one (342.7 ps).
+The mean late arrival spans 7.2 ps over the six partitions at the slow corner, where the trunk is levelled,
+and 31.9 ps at the fast one, since the Vt flavours that level the trunk at the slow corner scale apart at
+the fast one: ``u_cluster_3`` is the latest and ``u_cluster_1`` the earliest there. A cluster's reference
+must therefore be taken at each corner, not scaled from one to the other. Within a partition the
+fetch-port registers span 31 ps or less. Measured as the mean of early and late arrival, which is what a
+reference register stands for, they sit 4.2 to 10.6 ps before the mean over the top's own registers
+(505.3 ps) at the slow corner (run fetch-clock-reference-13).
 
 Outline and bumps
 -----------------
@@ -328,5 +328,17 @@ In the hand-offs of releases 1.0 and 1.1, a write of INVALIDATE with ``axi_wstrb
 is 1 is answered SLVERR. The interface specification's write rules check the strobe first and give OKAY
 with no change. In both cases the write has no effect, so only the response differs. A driver that always
 writes INVALIDATE with ``axi_wstrb[0]`` = 1, or that waits for INVAL_BUSY to clear, never sees it. Their
-RTL tests INVAL_BUSY before the strobe (``config_regs.sv``). Release 1.2 is handed over from ECO 2, which
-answers OKAY, and the bench run ``+test=errors`` checks every row of the write rules on it.
+RTL tests INVAL_BUSY before the strobe (``config_regs.sv``). Release 1.2 was handed over from ECO 2, which
+answers OKAY, and from release 1.3 on the RTL itself does; the bench run ``+test=errors`` checks every row
+of the write rules.
+
+Spare cells
+-----------
+
+Each level carries groups of spare cells, placed before routing and spread over the core: four inverters,
+a NAND2, a NOR2, an AOI22, an OAI22, an AO22 and a plain flop, all of the kit's RVT library, with their
+inputs on the group's own tie cells and their outputs unloaded. Instances are named ``spare_g<N>_<kind>``.
+The partition has 48 groups (480 cells), every logic cell within 25 um of a full group; the top has 44
+(440 cells), every logic cell within 50 um. The spare flops are in no scan chain. Their clocks are on the
+level's clock tree, except the 22 top spare flops in the fetch-buffer strip, whose clocks are tied, so that
+no clock buffer of the always-on tree stands in the VDD_HPU strip.

@@ -69,3 +69,10 @@ idle, passed in 25 min 33 s.
 ci-run-18 (b965217), after the review's three mends (the shared fill-room procedures, the bench's one
 read-back task and the crossing bench's one check), passed on a clean clone in 29 min 11 s. Both levels'
 bench, coverage and mutants checks passed on the mended bench.
+
+ci-run-19 (ca88dcf), release 1.3's CI: the lock check first, the function checks of both levels on rtl/
+alone, both levels' flows with the Vt stage and the spare cells, the spares check at both levels, the routed
+partition's utilization as the listed miss, the project's checks on the top's own routed netlist, and no
+ECO. It passed in 27 min 37 s on a clean clone with an empty home folder, while the top's sign-off run
+yamuna-ic-r13-1 used eight cores beside it. Mutants on the final RTL: partition 96.7% and 95%, top 93.3%
+and 85%; coverage 99.16% and 99.32%, 98.34% and 98.14%. It was not timed on an idle machine.

@@ -17,19 +17,19 @@ cluster,wire_length_um,372279
 yamuna_ic,bench_bank_hit_cycles,7
 yamuna_ic,bench_lb_hit_cycles,3
 yamuna_ic,bench_sustained_ipc,1
-yamuna_ic,cell_area_um2,6272.74
+yamuna_ic,cell_area_um2,6203.53
 yamuna_ic,core_area_um2,172274
 yamuna_ic,die_area_um2,174797
 yamuna_ic,excepted_endpoints,258
 yamuna_ic,exceptions,9
-yamuna_ic,hold_slack_ns,0.009409
+yamuna_ic,hold_slack_ns,0.008252
 yamuna_ic,max_delays_ns,0.833
 yamuna_ic,period_ns,0.833
-yamuna_ic,power_mw,141.436
-yamuna_ic,setup_slack_ns,0.012955
-yamuna_ic,synth_cells,26715
-yamuna_ic,timed_endpoints,61930
-yamuna_ic,wire_length_um,474898
+yamuna_ic,power_mw,129.875
+yamuna_ic,setup_slack_ns,0.011774
+yamuna_ic,synth_cells,26185
+yamuna_ic,timed_endpoints,61933
+yamuna_ic,wire_length_um,481163
 yamuna_ic_eco1,bench_bank_hit_cycles,7
 yamuna_ic_eco1,bench_lb_hit_cycles,3
 yamuna_ic_eco1,bench_sustained_ipc,1
