@@ -836,6 +836,123 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0 router
      - leakage 0.0525 to 0.0228 mW (sign-off); SLVT 1.9%, 40,589 cells
+   * - base-power-cluster, base-power-top (power-baseline)
+     - 502d061, b6fb815
+     - sign-off ``--only power`` on release 1.2's partition and top (ECO 2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - partition 20.914 mW, top 141.437 mW (own 15.954); clock 7.464 and 5.673 mW
+   * - base-clock-1-2 (power-baseline)
+     - b6fb815
+     - clock report and fetch-clock reference on release 1.2's layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - flat mean 731.6 ps, spread 100.0 ps; partition 357.4 ps inside
+   * - standby-1-2 (standby-power)
+     - 8c61584
+     - ``make standby-power`` on ECO 2's routed top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11.32 mW on VDD at the typical corner
+   * - rebuild-1-2 (rebuild-1-2)
+     - b6fb815
+     - ``make handoff`` on a clean clone with its own build folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - both manifests equal to release-1-2's, 10 min 41 s
+   * - rt-bench, rt-bench2 (power-recovery)
+     - 75db92e, 046d0bf
+     - sign-off ``--only lock,design,bench`` on the changed RTL of the top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15 of 15 bench runs on each
+   * - top-slack-1 (power-recovery)
+     - 916b8c1
+     - the top on the trunk trimmed to the partitions' median, sign-off ``--only slack,clocks``
+     - +2.1 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0 router
+     - fetch inputs of u_cluster_4; partitions 15.1 ps before the top, timed flat
+   * - cluster-r13-1 (power-recovery)
+     - 1100601
+     - whole sign-off of release 1.3's partition
+     - +15.9 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - FAIL on record alone; 19.518 mW, 7,676.8 um2 of cells, 43,523 cells
+   * - cluster-r13-2 (power-recovery)
+     - 1100601
+     - whole sign-off of release 1.3's partition, recorded
+     - +15.9 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 passed; 19.518 mW
+   * - clock-report-13, fetch-clock-reference-13, flat-timing-13, flat-timing-block-13 (power-recovery)
+     - e5adf80
+     - clock report, fetch-clock reference and flat timing on release 1.3's layouts
+     - +9.6 (flat)
+     - 0
+     - +8.2 (flat)
+     - n/a
+     - n/a
+     - flat mean 535.9 ps, spread 58.8 ps, top less partitions +3.3 ps
+   * - checks-13, standby-13 (power-recovery)
+     - ca88dcf
+     - clamps, scan, power intent, views, Vt, spares, power-off, resets, crossing, bench on the netlists, standby
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every check passes; standby 8.19 mW
+   * - yamuna-ic-r13-1 (power-recovery)
+     - e5adf80
+     - whole sign-off of release 1.3's top, recorded
+     - +11.8 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - FAIL on levels alone (the partition's run had failed its record); 129.875 mW, own 12.765 mW
+   * - ci-run-19 (ci-time)
+     - ca88dcf
+     - CI on a clean clone
+     - flow
+     - 0
+     - flow
+     - 0
+     - 0
+     - passed in 27 min 37 s
+   * - handoff-13 (power-recovery)
+     - ca88dcf
+     - ``make handoff`` in the main build and in ci-run-19's clean clone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - both manifests equal
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

@@ -201,8 +201,10 @@ is on the testbench's workload at the typical corner.
      - 3.81%, 2.89%
      - not above 1.2's
 
-Runs: cluster-r13-1 (partition; it failed its record alone, since its figures had moved), yamuna-ic-r13-1
-(top, recorded; it failed its levels check alone, on the partition's run), checks-13 and standby-13.
+Runs: cluster-r13-1 (partition; it failed its record alone, since its figures had moved), cluster-r13-2
+(the same layout, recorded: SIGNOFF PASS, 29 passed), yamuna-ic-r13-1 (top, recorded; it failed its levels
+check alone, on the partition's first run), yamuna-ic-r13-2 (the same top after cluster-r13-2), checks-13
+and standby-13.
 
 The partition's power falls 6.7%, most of it in the clock tree's buffers (6.108 to 4.609 mW); its clock
 gates and registers draw as before. Of the buffers' 4.61 mW, 3.55 mW is switching at the registers' pins

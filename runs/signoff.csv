@@ -2,18 +2,18 @@ name,figure,value
 cluster,bench_bank_hit_cycles,7
 cluster,bench_lb_hit_cycles,3
 cluster,bench_sustained_ipc,1
-cluster,cell_area_um2,7892.61
+cluster,cell_area_um2,7676.84
 cluster,core_area_um2,21924.6
 cluster,die_area_um2,22569.4
 cluster,excepted_endpoints,0
 cluster,exceptions,2
-cluster,hold_slack_ns,0.00991
+cluster,hold_slack_ns,0.005308
 cluster,period_ns,0.833
-cluster,power_mw,20.9138
-cluster,setup_slack_ns,0.006897
+cluster,power_mw,19.5184
+cluster,setup_slack_ns,0.015877
 cluster,synth_cells,34051
 cluster,timed_endpoints,49960
-cluster,wire_length_um,372279
+cluster,wire_length_um,366939
 yamuna_ic,bench_bank_hit_cycles,7
 yamuna_ic,bench_lb_hit_cycles,3
 yamuna_ic,bench_sustained_ipc,1
