@@ -350,7 +350,8 @@ Each row names the run that closes it.
      - serious
      - Release 1.3's own targets are no locked goals; a miss stands under a key of the project's own with
        its figure and cause, and no row stands under a sign-off check.
-     - signoff/pending at release; runs/power-recovery.rst.
+     - signoff/pending, under which no sign-off check stands in runs cluster-r13-2 and yamuna-ic-r13-2;
+       runs/power-recovery.rst.
    * - P10
      - Each spare group was to hold a MUX2, which the kit's 7.5-track library does not have.
      - minor

@@ -935,6 +935,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0
      - FAIL on levels alone (the partition's run had failed its record); 129.875 mW, own 12.765 mW
+   * - yamuna-ic-r13-2 (power-recovery)
+     - e5adf80
+     - whole sign-off of release 1.3's top after cluster-r13-2, recorded
+     - +11.8 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 passed; 129.875 mW in all, 12.765 mW its own
    * - ci-run-19 (ci-time)
      - ca88dcf
      - CI on a clean clone
