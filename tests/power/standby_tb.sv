@@ -1,6 +1,7 @@
 // Standby run of the routed top with VDD_HPU off, which dumps the top's own nets over a window of idle cycles.
 `timescale 1ps/1ps
 module standby_tb;
+  import yamuna_tb_pkg::*;
 
   // Core clock of 833 ps, high for 416 and low for 417
   localparam int HIGH_TIME = 416;
@@ -14,7 +15,6 @@ module standby_tb;
   localparam int SETTLE_CYCLES = 512;
   localparam int WINDOW_CYCLES = 2000;
   localparam int REGULATOR_DELAY = 20;
-  localparam int AXI_TIMEOUT = 64;
 
   logic clk = 1'b0;
 
@@ -63,21 +63,21 @@ module standby_tb;
   logic [4:0]   dma_rsp_id = '0;
   logic         dma_rsp_last = 1'b0;
   logic         dma_rsp_error = 1'b0;
-  logic         axi_awvalid = 1'b0;
+  logic         axi_awvalid;
   logic         axi_awready;
-  logic [11:0]  axi_awaddr = '0;
-  logic         axi_wvalid = 1'b0;
+  logic [11:0]  axi_awaddr;
+  logic         axi_wvalid;
   logic         axi_wready;
-  logic [31:0]  axi_wdata = '0;
-  logic [3:0]   axi_wstrb = '0;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
   logic         axi_bvalid;
-  logic         axi_bready = 1'b1;
+  logic         axi_bready;
   logic [1:0]   axi_bresp;
-  logic         axi_arvalid = 1'b0;
+  logic         axi_arvalid;
   logic         axi_arready;
-  logic [11:0]  axi_araddr = '0;
+  logic [11:0]  axi_araddr;
   logic         axi_rvalid;
-  logic         axi_rready = 1'b1;
+  logic         axi_rready;
   logic [31:0]  axi_rdata;
   logic [1:0]   axi_rresp;
   logic         test_mode = 1'b0;
@@ -96,53 +96,29 @@ module standby_tb;
     hpu_power_ok <= regulator_delay[REGULATOR_DELAY-1];
   end
 
-  // AXI4-LITE WRITE
-  // Inputs change 100 ps after a rising edge of axi_clk_out and are sampled in its low phase.
-  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
-    bit address_done;
-    bit data_done;
-    bit address_now;
-    bit data_now;
-    int cycles;
-    @(posedge axi_clk_out);
-    #100;
-    axi_awaddr = address;
-    axi_awvalid = 1'b1;
-    axi_wdata = data;
-    axi_wstrb = 4'hf;
-    axi_wvalid = 1'b1;
-    cycles = 0;
-    while (!(address_done && data_done) && cycles < AXI_TIMEOUT) begin
-      @(negedge axi_clk_out);
-      address_now = axi_awvalid && axi_awready === 1'b1;
-      data_now = axi_wvalid && axi_wready === 1'b1;
-      @(posedge axi_clk_out);
-      #100;
-      if (address_now) begin
-        axi_awvalid = 1'b0;
-        address_done = 1'b1;
-      end
-      if (data_now) begin
-        axi_wvalid = 1'b0;
-        data_done = 1'b1;
-      end
-      cycles++;
-    end
-    response = 2'bxx;
-    while (cycles < AXI_TIMEOUT) begin
-      @(negedge axi_clk_out);
-      if (axi_bvalid === 1'b1) begin
-        response = axi_bresp;
-        @(posedge axi_clk_out);
-        #100;
-        break;
-      end
-      cycles++;
-    end
-    axi_awvalid = 1'b0;
-    axi_wvalid = 1'b0;
-    axi_wstrb = 4'h0;
-  endtask
+  // AXI4-LITE MASTER
+  axil_master u_axi (
+    .clk          (axi_clk_out),
+    .rst_n        (rst_axi_n),
+    .core_in_reset(!rst_n),
+    .awvalid      (axi_awvalid),
+    .awready      (axi_awready),
+    .awaddr       (axi_awaddr),
+    .wvalid       (axi_wvalid),
+    .wready       (axi_wready),
+    .wdata        (axi_wdata),
+    .wstrb        (axi_wstrb),
+    .bvalid       (axi_bvalid),
+    .bready       (axi_bready),
+    .bresp        (axi_bresp),
+    .arvalid      (axi_arvalid),
+    .arready      (axi_arready),
+    .araddr       (axi_araddr),
+    .rvalid       (axi_rvalid),
+    .rready       (axi_rready),
+    .rdata        (axi_rdata),
+    .rresp        (axi_rresp)
+  );
 
   // CHECKS
   int errors = 0;
@@ -185,7 +161,7 @@ module standby_tb;
   // rst_n is high for PRE_RESET_CYCLES first, since the divider takes its phase from the synchronized fall
   // of rst_n. Both resets are then held together for the minimum length of rst_n.
   initial begin
-    logic [1:0] response;
+    axi_result_t result;
     longint window_start;
 
     repeat (PRE_RESET_CYCLES) @(negedge clk);
@@ -197,8 +173,8 @@ module standby_tb;
 
     if (hpu_enable) begin
       repeat (16) @(negedge clk);
-      axi_write(12'h004, 32'h1, response);
-      $display("STANDBY NOTE %0t HPU_ENABLE written, response %b", $time, response);
+      u_axi.write(12'h004, 32'h1, 4'hf, result);
+      $display("STANDBY NOTE %0t HPU_ENABLE written, status %0d", $time, result.status);
     end
     repeat (SETTLE_CYCLES) @(negedge clk);
 
