@@ -119,7 +119,7 @@ FLAT_STAMPS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(F
 define flat_case
 $(FLAT_TOP_BUILD)/reports/flat_$(1)_$(2).pass: $(FLAT_TOP_BUILD)/6_final.v $(FLAT_TOP_BUILD)/6_final_$(2).spef $(FLAT_TOP_BUILD)/lib/copied \
     $(CLUSTER_BUILD)/6_final.v $(CLUSTER_BUILD)/6_final_$(2).spef $(CLUSTER_BUILD)/lib/copied \
-    constraints/yamuna_ic_func.sdc constraints/yamuna_ic_$(1).sdc scripts/flat_timing.tcl flow/yamuna_ic/corners.tcl
+    constraints/yamuna_ic_func.sdc constraints/yamuna_ic_$(1).sdc scripts/flat_timing.tcl scripts/parasitics.tcl flow/yamuna_ic/corners.tcl
 	@mkdir -p $$(@D)
 	@rm -f $$@ $(FLAT_TOP_BUILD)/reports/flat_$(1)_$(2).txt
 	$$(call top_stage,8_flat_$(1)_$(2),env FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(FLAT_TOP_BUILD) CLUSTER_BUILD=$(CLUSTER_BUILD) \
@@ -168,7 +168,7 @@ CLOCK_PLACES ?= u_refill_engine.g_fifo?0?.* u_refill_engine.g_fifo?1?.* u_refill
     u_refill_engine.g_spine?1?.u_sender.* u_refill_engine.region* u_refill_engine.drop* u_refill_engine.bad* \
     u_refill_engine.state* u_refill_engine.line* u_refill_engine.beat* u_region_table.* u_inval_sequencer.* \
     u_power_sequencer.* u_west_stage_2.* u_east_stage_3.* dma_rsp_data* u_cluster_2/refill_* u_cluster_3/refill_* clk
-CLOCK_INPUTS = scripts/clock_report.tcl flow/yamuna_ic/corners.tcl flow/common/corners.tcl flow/common/kit.tcl
+CLOCK_INPUTS = scripts/clock_report.tcl scripts/parasitics.tcl flow/yamuna_ic/corners.tcl flow/common/corners.tcl flow/common/kit.tcl
 CLOCK_SPEF_cluster = $(CLUSTER_BUILD)/6_final_$(1).spef
 CLOCK_SPEF_yamuna_ic = $(TOP_BUILD)/6_final_$(1).spef
 

@@ -67,20 +67,10 @@ if {$view eq "layout"} {
 }
 
 # Every driver with a load must be annotated, so that a parasitics file of another layout fails here.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set missing 0
-foreach line [split $annotation \n] {
-  if {![regexp {^\s+(\S+)$} $line -> name]} continue
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {![llength $net]} continue
-  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
-    incr missing
-  }
-}
-if {$missing} {
-  error "$missing drivers with loads have no parasitics in $spef"
+source [file dirname [info script]]/parasitics.tcl
+set missing [drivers_without_parasitics]
+if {[llength $missing]} {
+  error "[llength $missing] drivers with loads have no parasitics in $spef"
 }
 
 # The layout tool times a maximum output delay against its reference register's early arrival, so each one

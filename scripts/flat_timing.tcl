@@ -52,20 +52,9 @@ foreach partition $partitions {
   read_spef -path [get_full_name $partition] $cluster_build/6_final_$corner.spef
 }
 
-# Every driver whose net has a load must be annotated. An output left open, or on a net with no load, such
-# as an adder's unused carry, needs none.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set missing {}
-foreach line [split $annotation \n] {
-  if {![regexp {^\s+(\S+)$} $line -> name]} continue
-  set net [get_nets -quiet -of_objects [get_pins $name]]
-  if {![llength $net]} continue
-  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-  incr loads [llength [get_ports -quiet -of_objects $net]]
-  if {$loads} {
-    lappend missing $name
-  }
-}
+# Every driver whose net has a load must be annotated.
+source [file dirname [info script]]/parasitics.tcl
+set missing [drivers_without_parasitics]
 if {[llength $missing]} {
   error "[llength $missing] drivers have no parasitics, among them [lrange $missing 0 4]"
 }

@@ -34,23 +34,12 @@ read_db $build/6_final.odb
 read_spef $spef
 
 # Every driver with a load must be annotated, so that the parasitics of another layout fail here.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-  fail "cannot read report_parasitic_annotation"
+source [file dirname [info script]]/parasitics.tcl
+if {[catch {drivers_without_parasitics} missing]} {
+  fail $missing
 }
-set missing 0
-foreach line [split $annotation \n] {
-  if {![regexp {^\s+(\S+)$} $line -> name]} continue
-  set driver [sta::find_pin $name]
-  if {$driver in {NULL {}}} continue
-  set net [get_nets -quiet -of_objects $driver]
-  if {$net ni {NULL {}} && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-      || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
-    incr missing
-  }
-}
-if {$missing} {
-  fail "$missing drivers with loads have no parasitics in $spef"
+if {[llength $missing]} {
+  fail "[llength $missing] drivers with loads have no parasitics in $spef"
 }
 
 source /opt/signoff/sdc.tcl
