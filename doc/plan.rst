@@ -173,7 +173,7 @@ The top has two trees from ``clk``, which share the trunk's root at the middle o
 
 A partition's registers sit the insertion of its timing view after its clock pin (about 230 ps), behind
 the trunk and the gate, while the register tree over the strip takes about 320 ps from the root. Delay
-buffers go ahead of the register tree's root until the two stand level on the placement's estimates (three
+buffers go ahead of the register tree's root until the two stand level on the placement's estimates (four
 in the top of release 1.3). They are cell delays, as most of the partitions' path is, so the two stay level
 at the fast corner as well.
 
@@ -181,8 +181,9 @@ On the routed top, extracted as sign-off extracts it, the six partitions come ou
 since the routed legs and the loads at each level's ends are not quite alike. Each partition's last trunk
 buffer and gate then take the SLVT, LVT or RVT flavour of the same footprint, which moves its clock by 5 to
 8 ps a step without touching the wires, until the six stand within 4 ps of their median where a step
-allows. The register tree's delay buffers take the RVT or SLVT flavour in turn until the top's registers
-stand within 6 ps of the partitions' on average.
+allows. The register tree's delay buffers take the RVT or SLVT flavour in turn until the partitions' registers
+stand 14 to 26 ps after the top's on average by their views, which times level flat: the partitions' own
+trees come out about 20 ps earlier flat than their views give.
 
 The gates' enables leave six copies of the power sequencer's clock-run register, and the clamps' enables
 six copies of its clamp-open register, one for each partition, so that no enable has to reach all six

@@ -196,7 +196,7 @@ $(TOP_BUILD)/5_hold_shift_fast.odb: $(TOP_BUILD)/5_hold_shift_fast.md5
 
 # ROUTING
 $(TOP_BUILD)/6_route.md5: $(TOP_BUILD)/5_hold_shift_fast.odb FORCE
-	$(call stamp,$(TOP_BUILD)/5_hold_shift_fast.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/route.tcl flow/yamuna_ic/balance.tcl flow/yamuna_ic/fetch_hold.tcl flow/yamuna_ic/extract_def.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
+	$(call stamp,$(TOP_BUILD)/5_hold_shift_fast.odb $(TOP_CLUSTER_LIB) flow/yamuna_ic/route.tcl flow/yamuna_ic/balance.tcl flow/yamuna_ic/extract_def.tcl flow/yamuna_ic/strip.tcl flow/yamuna_ic/corners.tcl flow/common/kit.tcl $(TOP_SDC),)
 
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.md5
 	$(call top_stage,6_route,env $(TOP_ENV) $(LAYOUT_RUN) flow/yamuna_ic/route.tcl)
