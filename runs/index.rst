@@ -962,6 +962,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - n/a
      - n/a
      - both manifests equal
+   * - top-rebuild-13 (power-recovery)
+     - 59a8b4a
+     - the top rebuilt from its clock tree stage after the unused balance procedures left the tree
+     - flow as yamuna-ic-r13-2
+     - 0
+     - flow as yamuna-ic-r13-2
+     - 0
+     - 0
+     - final DEF, GDS and netlist equal, SHA-256 for SHA-256, to the signed-off layout
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

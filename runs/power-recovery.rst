@@ -245,6 +245,13 @@ Every check accounts for the spares:
   the partitions' spares lie in no chain that could flush them with the supply off;
 - the reset simulations and the crossing runs pass on the netlists with the spares in.
 
+After the records, the delay-chain procedures of release 1.2 left ``flow/yamuna_ic/balance.tcl`` and
+the fast-corner fetch-hold session left the tree. The top rebuilt from its clock tree stage (run
+top-rebuild-13, 59a8b4a) gave a final DEF, GDS and netlist equal, SHA-256 for SHA-256, to the layout of
+yamuna-ic-r13-2 (DEF 239b74d9..., GDS bb2ae289...). The check for drivers without parasitics is now one
+procedure that the clock report, flat timing and the standby power script share; the clock report and its
+faults, the six flat timing cases and the standby run (8.192 mW) give the same results.
+
 What was not checked or stays open
 ----------------------------------
 
