@@ -76,3 +76,8 @@ partition's utilization as the listed miss, the project's checks on the top's ow
 ECO. It passed in 27 min 37 s on a clean clone with an empty home folder, while the top's sign-off run
 yamuna-ic-r13-1 used eight cores beside it. Mutants on the final RTL: partition 96.7% and 95%, top 93.3%
 and 85%; coverage 99.16% and 99.32%, 98.34% and 98.14%. It was not timed on an idle machine.
+
+ci-run-20 (d9800c5), after the review's mends (the standby bench on the testbench's AXI4-Lite master, one
+shared check for drivers without parasitics, the unused balance procedures out of the top's flow), passed
+on a clean clone of an otherwise idle machine in 21 min 42 s, with the routed partition's utilization as
+its one listed miss.

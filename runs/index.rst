@@ -971,6 +971,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0
      - final DEF, GDS and netlist equal, SHA-256 for SHA-256, to the signed-off layout
+   * - ci-run-20 (ci-time)
+     - d9800c5
+     - CI on a clean clone, machine otherwise idle
+     - flow
+     - 0
+     - flow
+     - 0
+     - 0
+     - passed in 21 min 42 s
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
