@@ -495,11 +495,14 @@ starts a refill. The following rules set the throughput.
   demand.
 * A backward branch (target below the current address) whose target line is the current line or one of
   the last two distinct lines that the stream left marks the range from the target line to the current
-  line as a loop. While the stream stays in the marked range, the unit keeps the range's lines (as many
-  as its entries hold), fetches those it lacks once and prefetches nothing beyond the range. A backward
-  branch that stays inside the range keeps the range. The range is dropped, and prefetch resumes, only
-  when the stream leaves it. The two lines recorded are the last two distinct lines other than the
-  current one.
+  line as a loop. The two lines recorded are the last two distinct lines other than the current one.
+* While the stream stays in the marked range, the unit prefetches nothing beyond it. It keeps and
+  fetches the lines that follow the current line in the range, in order, with the range's first line
+  following its last. A range of up to ``LINE_BUFFER_ENTRIES`` lines is thus held whole, and the lines
+  that it lacks are fetched once. A backward branch inside such a range keeps the range.
+* A longer range does not fit the line buffers. Inside it, a backward branch that meets the first rule
+  marks its own range in place of the long one, so a short loop entered from a line above it is held.
+* The range is dropped, and prefetch resumes, only when the stream leaves it.
 * A demand request (one that misses the line buffers) aborts the unit's own prefetch in flight, unless
   the prefetch is for the demanded line, which the demand then takes over.
 * Prefetch stops at the last line of the 32-bit address space and does not wrap.

@@ -1275,6 +1275,73 @@ module yamuna_ic_tb;
       end
     end
     clear_histories(0);
+    run_loop_entries(lines);
+  endtask
+
+  // LOOPS ENTERED FROM ABOVE
+  // One core in each partition, the others idle. Before the loop the stream either calls a two-line
+  // helper far above the loop and returns to its head, or jumps from the head over four lines and
+  // back, so the branch back to the head comes from a line above it.
+  localparam longint unsigned HELPER_BASE = 26'h068000;
+  localparam longint unsigned HELPER_HOST = 58'h2_8000_0000;
+  localparam int LOOP_ENTRY_PASSES = 60;
+
+  task automatic run_loop_entries(int lines);
+    int third_pass[CORES];
+    int active[$];
+    install_region(1, HELPER_BASE, HELPER_BASE + 255, HELPER_HOST, 0);
+    for (int entry = 0; entry < 2; entry++) begin
+      active = {};
+      clear_histories(1);
+      for (int k = 0; k < 6; k++) begin
+        int c;
+        longint unsigned head;
+        longint unsigned helper;
+        c = 4 * k + (k + entry) % 4;
+        active.push_back(c);
+        head = cold_block(k, 2 + entry);
+        helper = HELPER_BASE + 16 * k;
+        if (entry == 0) begin
+          cores[c].push_line(head, 0, 15);
+          for (int p = 0; p < 8; p++)
+            cores[c].push_run(word_address(helper, 2), word_address(helper + 1, 11));
+        end
+        else begin
+          cores[c].push_line(head, 0, 9);
+          cores[c].push_line(head + 5, 2, 6);
+        end
+        for (int p = 0; p < LOOP_ENTRY_PASSES; p++) begin
+          if (p == 2)
+            third_pass[c] = cores[c].waiting_words();
+          cores[c].push_run(word_address(head, 0), word_address(head + lines - 1, 15));
+        end
+        cores[c].push_lines(head + 8, 2);
+      end
+      wait_cores_idle(20000, "loops entered from above");
+      foreach (active[n]) begin
+        int c;
+        int first_index;
+        int last_index;
+        longint cycles;
+        int gaps;
+        c = active[n];
+        first_index = third_pass[c];
+        last_index = cores[c].history_size() - 33;
+        cycles = cores[c].history_entry(last_index).responded - cores[c].history_entry(first_index).responded + 1;
+        gaps = 0;
+        for (int i = first_index + 1; i <= last_index; i++)
+          if (cores[c].history_entry(i).responded != cores[c].history_entry(i - 1).responded + 1)
+            gaps++;
+        $display("LOOP ENTRY core %0d %s, %0d-line loop: %0d instructions in %0d cycles from the third pass",
+                 c, entry == 0 ? "call from the head" : "jump over code", lines,
+                 last_index - first_index + 1, cycles);
+        if (gaps != 0)
+          fail($sformatf("core %0d: %0d-line loop entered by a %s runs %0d instructions in %0d cycles from the third pass",
+                         c, lines, entry == 0 ? "call from the head" : "jump over code",
+                         last_index - first_index + 1, cycles));
+      end
+      clear_histories(0);
+    end
   endtask
 
   // INVALIDATION

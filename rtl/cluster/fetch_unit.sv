@@ -425,6 +425,9 @@ module fetch_unit #(
   logic        in_loop;
   logic        known_target;
   logic        line_change;
+  logic        loop_mark;
+  logic        loop_long;
+  logic        range_long;
 
   assign branch = last_valid && (request_address != next_address);
   assign backward = last_valid && (request_address < last_address);
@@ -457,6 +460,11 @@ module fetch_unit #(
                         || (left_valid[1] && (history_line == left_line[1]));
   assign line_change = !current_valid || (history_line != current_line);
 
+  // A range that the line buffers cannot hold gives way to any later backward branch that
+  // qualifies, so that a short loop entered from a line above it is still marked.
+  assign range_long = (current_line - history_line) >= 26'(ENTRIES);
+  assign loop_mark = (!in_loop || loop_long) && history_branch && history_backward && known_target;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       current_valid <= 1'b0;
@@ -482,9 +490,10 @@ module fetch_unit #(
 
   always_ff @(posedge clk) begin
     if (history_valid) begin
-      if (!in_loop && history_branch && history_backward && known_target) begin
+      if (loop_mark) begin
         loop_first <= history_line;
         loop_last <= current_line;
+        loop_long <= range_long;
       end
       if (line_change) begin
         current_line <= history_line;
