@@ -587,7 +587,8 @@ Miss and refill
   ``4k+j`` at ``refill_data[32*j +: 32]``.
 * An error or drop transfer has ``refill_error`` or ``refill_drop`` together with ``refill_last``. It
   may follow 0, 1, 2 or 3 good rows of the same line, whose data are then discarded. The line's valid
-  bit is never set. ``refill_error`` and ``refill_drop`` are never high together.
+  bit is never set. ``refill_error`` and ``refill_drop`` are never high together. On such a transfer
+  ``refill_row``, ``refill_data`` and ``refill_region`` have no meaning.
 * Rows are forwarded to the waiting units as they are written, but a unit answers from a refilled line
   only after its row 3 has arrived good, because the line can still end in error or drop.
 * Transfers may have gaps (cycles without ``refill_valid``) inside a line, but the transfers of
@@ -601,9 +602,9 @@ Miss and refill
 Invalidate
 ~~~~~~~~~~
 
-* ``inval_valid`` is high for one cycle with ``inval_region``. It comes only at a line boundary on the
-  refill port, never between the first and the last transfer of a line, and never while an earlier
-  command is unanswered.
+* ``inval_valid`` is high for one cycle with ``inval_region``. It comes only in a cycle without
+  ``refill_valid``, at a line boundary on the refill port, never between the first and the last transfer
+  of a line, and never while an earlier command is unanswered.
 * On the command the partition clears the valid bit of every bank line of region ``inval_region``,
   every line buffer of that region and every error entry, and it kills the bank-to-line-buffer
   transfers of that region in flight. Units whose entries were cleared fetch again.
@@ -614,15 +615,15 @@ Invalidate
 * A line buffer takes a row only for its unit's current transfer. Rows of an aborted or killed transfer
   that are still on their way are discarded.
 * ``inval_done`` is a one-cycle pulse two cycles after the cycle of ``inval_valid`` at the partition's
-  pins. The top sees it later, through its spine stages. No fetch request accepted after
-  ``inval_done`` gets data of a line of that region that was cached or in transfer when the command
+  pins. The top sees it later, through its spine stages. No fetch request accepted in or after the cycle
+  of ``inval_done`` gets data of a line of that region that was cached or in transfer when the command
   came.
 
 Status
 ~~~~~~
 
 ``status_idle`` is high when no miss slot is busy, no line transfer is in flight and no accepted fetch
-request waits for its response. It is a registered output and is low while the partition is in reset.
+request waits for its response or for that response to be taken. It is a registered output and is low while the partition is in reset.
 It can fall without a new fetch request, because a unit may start a prefetch after it has gone idle.
 
 AXI4-Lite interface
@@ -705,8 +706,10 @@ The STATUS fields read as follows.
 * HPU_ON is 1 when the partitions are powered, their clamps open and their resets released.
 * POWER_BUSY is 1 while the power sequencer is in neither its off state nor its on state, including
   while it waits for a stale ``hpu_power_ok`` to fall.
-* INVAL_BUSY is 1 from the acceptance of an INVALIDATE write until the invalidation is complete.
-* CLUSTER_IDLE bit ``8+k`` is ``status_idle`` of ``u_cluster_k``, and 0 while that partition is clamped.
+* INVAL_BUSY is 1 from the cycle in which the core domain takes an INVALIDATE write, before its response,
+  until the invalidation is complete.
+* CLUSTER_IDLE bit ``8+k`` is ``status_idle`` of ``u_cluster_k``, up to 3 ``clk`` cycles late, and reads 0
+  from at most 3 cycles after that partition is clamped.
 
 Write rules and error responses:
 
@@ -738,8 +741,8 @@ Writes to the region table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A table write changes only later region lookups, and the lines already cached stay until the driver
-invalidates their region. A lookup in its pipeline while the write happens may use the old or the new
-value. Because each register is written on its own, a lookup between two writes of one entry can see a
+invalidates their region. A lookup made between the write's last handshake and its response may use the
+old or the new value. Because each register is written on its own, a lookup between two writes of one entry can see a
 mix of old and new fields. To install or move a region, the driver therefore clears REGION_VALID[r],
 writes the entry's other registers, sets REGION_VALID[r], writes INVALIDATE with ``r`` and waits for
 INVAL_BUSY to read 0. Without the INVALIDATE, a demand fetch that joins a refill whose lookup was made
@@ -786,7 +789,8 @@ resets asserted and partition clocks stopped. Writing HPU_ENABLE = 1 starts the 
 
 1. ``hpu_power_req`` rises, but only once the synchronized ``hpu_power_ok`` has been seen low since the
    last power-down or since ``rst_n``. A stale high ``hpu_power_ok`` is never taken as a new grant.
-   ``hpu_power_req`` rises within 8 ``clk`` cycles of the later of the CTRL write and that low.
+   ``hpu_power_req`` rises within 8 ``clk`` cycles of the later of the CTRL write's last handshake and
+   that low.
 2. The sequencer waits for the synchronized ``hpu_power_ok`` to be high.
 3. The partition clocks run with the partition resets asserted for 16 ``clk`` cycles.
 4. The clamps open while the resets still hold every partition output at its reset value.
@@ -801,9 +805,11 @@ Power-down
 
 Writing HPU_ENABLE = 0, or ``hpu_power_ok`` falling while the domain is on or powering up, starts a
 power-down. The sequencer closes the clamps, asserts the partition resets, stops the partition clocks and
-lowers ``hpu_power_req``, within 16 ``clk`` cycles of the write or of the synchronized fall. Every
-outstanding refill of the partitions is dropped, and its DMA response is still taken and discarded.
-Fetch requests accepted before the power-down get no response.
+lowers ``hpu_power_req``, within 16 ``clk`` cycles of the CTRL write's last handshake or of the
+synchronized fall. After a fall of ``hpu_power_ok`` the clamps are closed within 4 ``clk`` cycles of the
+port's fall. Every outstanding refill of the partitions is dropped, and its DMA response is still taken
+and discarded. Fetch requests accepted before the power-down may be answered until the partition resets
+take effect, and get no response after.
 
 If HPU_ENABLE is still 1 after a power-down caused by ``hpu_power_ok``, the sequencer powers up again
 once it has seen the synchronized ``hpu_power_ok`` low. Writing HPU_ENABLE = 0 during a power-up turns it
@@ -819,7 +825,9 @@ Regulator handshake
 * When the regulator removes VDD_HPU on its own, it must lower ``hpu_power_ok`` at least 8 ``clk``
   cycles before VDD_HPU leaves its range, so that the clamps are closed in time.
 * While the domain is off, the top's fetch outputs are unpowered and undefined in silicon (the core array
-  is off with them). In the RTL the partitions are held in reset and these outputs read low.
+  is off with them). In the RTL the partitions are held in reset, so ``fetch_req_ready``,
+  ``fetch_rsp_valid`` and ``fetch_rsp_error`` read low, and ``fetch_rsp_data`` has no meaning while
+  ``fetch_rsp_valid`` is low.
 
 Test mode
 ~~~~~~~~~
@@ -853,7 +861,8 @@ resets. The partition reset comes from the power sequencer.
        configuration, the cache, the power state and an invalidation in progress are untouched.
    * - partition reset
      - 16 ``clk`` cycles
-     - Resets one partition's fetch units, banks (valid bits), miss unit and outputs. Only the power
+     - Resets one partition's fetch units, banks (valid bits), miss unit and outputs other than
+       ``fetch_rsp_data``. Only the power
        sequencer asserts it, on every power-down and after ``rst_n``.
 
 The minimum lengths cover the synchronizers, the register stages that carry the resets across the die,
@@ -872,10 +881,10 @@ Ports during and after reset
   from at most 4 ``axi_clk_out`` cycles after ``rst_axi_n`` falls, until the domain leaves reset.
 * The core domain leaves reset at most 8 ``clk`` cycles after ``rst_n`` rises, and the AXI4-Lite
   interface at most 4 ``axi_clk_out`` cycles after ``rst_axi_n`` rises. A transfer presented in the first
-  cycle after that is accepted normally.
-* During ``rst_n``, ``dma_req_valid``, ``dma_rsp_ready``, ``hpu_power_req``, ``fetch_req_ready``,
-  ``fetch_rsp_valid`` and the AXI4-Lite ready outputs are low. Fetch requests and DMA requests issued
-  before the reset get no response.
+  cycle after that is accepted in that cycle.
+* During ``rst_n``, ``dma_req_valid``, ``dma_rsp_ready``, ``hpu_power_req`` (unless ``test_mode`` is 1),
+  ``fetch_req_ready``, ``fetch_rsp_valid`` and the AXI4-Lite ready outputs are low. Fetch requests and DMA
+  requests issued before the reset get no response.
 * During ``rst_axi_n``, every AXI4-Lite ready and valid output is low.
 
 AXI4-Lite accesses and the two resets
@@ -1006,7 +1015,8 @@ Requests that meet
    * - INVALIDATE against fetches in flight
      - A fetch accepted before INVAL_BUSY clears may return the old or the new code.
    * - a register write to a region in use
-     - Cached lines stay until INVALIDATE. A lookup in its pipeline may use the old or the new value.
+     - Cached lines stay until INVALIDATE. A lookup made between the write's last handshake and its
+       response may use the old or the new value.
    * - INVALIDATE while INVAL_BUSY is 1
      - Ignored with SLVERR.
    * - INVALIDATE and a write of HPU_ENABLE close together
@@ -1020,7 +1030,8 @@ Requests that meet
    * - ``rst_n`` alone during an AXI4-Lite access
      - Completed with SLVERR, as the section Resets says.
    * - a power-down with fetches and refills in flight
-     - Fetches get no response. Refills are dropped, their DMA responses taken and discarded, and the
+     - Fetches may be answered until the partition resets take effect, and get no response after.
+       Refills are dropped, their DMA responses taken and discarded, and the
        next power-up waits for them.
    * - misses of several partitions in one cycle
      - All are accepted. The order of their DMA requests is free.
