@@ -579,8 +579,14 @@ from the south edge, and carries the die's only VDD bumps, 96 um apart. The thre
 the partitions, and no row lies over the fetch-buffer strip.
 
 The IR limit is 3% at 1.25 times the workload's peak power. Static drop scales with current, so this is
-3% / 1.25 = 2.4% at the workload's power, which sign-off measures. The drops of the two levels add, so
-the limit is shared out.
+3% / 1.25 = 2.4% at the workload's peak power, which sign-off measures. The drops of the two levels add,
+so the limit is shared out.
+
+The peak is the workload's first counted window: 560 cycles in which all 24 cores fetch and the four
+cold streams keep refills coming, between the figures ``peak_from_ns`` and ``peak_to_ns`` that the
+workload prints. Sign-off's power and IR checks take their activity from that window at both levels, the
+partition's from ``u_cluster_0``. Reset, the warm-up pass, the lead-ins and the drains between windows
+fetch far less, and over the whole run the mean fetch rate is about half the window's.
 
 .. list-table::
    :header-rows: 1
@@ -597,7 +603,7 @@ the limit is shared out.
      - bumps to the partition pins, and the top's own VDD
    * - total
      - 2.4%
-     - at the workload's power
+     - at the workload's peak power
 
 A rough estimate of 28 mW a partition (about 1.3 W/mm2 over its core), with the SRAMs at 2.0 mW per data
 SRAM and 0.4 mW per tag SRAM, gives about 4% at the top with one feed point a bump and about 2% with feed

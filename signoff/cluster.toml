@@ -87,3 +87,10 @@ build = "tests/faults/cut_scan_chain.sh cluster"
 command = "make scan-sim-cluster THREADS=3"
 says = "wrong bits in chains 5"
 needs = ["build/cluster/6_final.v", "build/cluster/scan_chains.tsv"]
+
+# POWER
+# Power and IR drop are taken at the workload's peak: the counted cycles of its first phase, in which all 24
+# cores run while the cold streams keep refills coming. The workload prints the bounds.
+[power]
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"

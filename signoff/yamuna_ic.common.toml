@@ -60,3 +60,10 @@ reason = "test mode takes the core reset around its synchronizer, so the tester 
 scheme = "synchroniser"
 from = ["hpu_power_ok"]
 reason = "the regulator's power-good, an outside pin"
+
+# POWER
+# Power and IR drop are taken at the workload's peak: the counted cycles of its first phase, in which all 24
+# cores run while the cold streams keep refills coming. The workload prints the bounds.
+[power]
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"

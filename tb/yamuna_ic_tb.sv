@@ -914,6 +914,10 @@ module yamuna_ic_tb;
     real lowest;
     int lowest_core;
     int lowest_phase;
+    longint window_cycle;
+    realtime window_time;
+    longint peak_from;
+    longint peak_to;
     lowest = 2.0;
     lowest_core = -1;
     lowest_phase = -1;
@@ -958,6 +962,8 @@ module yamuna_ic_tb;
 
       // Window
       clear_histories(1);
+      window_cycle = cycle_now;
+      window_time = $realtime;
       for (int c = 0; c < CORES; c++) begin
         longint unsigned block;
         block = cluster_block(c / 4);
@@ -973,6 +979,8 @@ module yamuna_ic_tb;
         endcase
       end
       wait_cycles(700);
+      peak_from = 0;
+      peak_to = cycle_now;
       for (int c = 0; c < CORES; c++) begin
         int count;
         real ipc;
@@ -985,6 +993,8 @@ module yamuna_ic_tb;
           for (int i = 0; i < cores[c].history_size(); i++)
             if (cores[c].history_entry(i).responded >= first && cores[c].history_entry(i).responded < first + 560)
               count++;
+          peak_from = first > peak_from ? first : peak_from;
+          peak_to = first + 560 < peak_to ? first + 560 : peak_to;
         end
         ipc = count / 560.0;
         if (ipc < lowest) begin
@@ -992,6 +1002,14 @@ module yamuna_ic_tb;
           lowest_core = c;
           lowest_phase = phase;
         end
+      end
+      // Power is taken over the first phase's counted cycles, in which all 24 cores run while the cold
+      // streams keep refills coming.
+      if (phase == 0) begin
+        if (peak_to <= peak_from)
+          fail("workload: no counted cycles in the first phase");
+        $display("FIGURE peak_from_ns %0.3f", window_time + (peak_from - window_cycle) * period_ns);
+        $display("FIGURE peak_to_ns %0.3f", window_time + (peak_to - window_cycle) * period_ns);
       end
       for (int c = 0; c < CORES; c++)
         if (role[c] == 3)
