@@ -61,11 +61,13 @@ Each SDC file is the mode's constraints as sign-off reads them, written from the
 budget in it counts from one named register, the one whose clock arrival at the slow corner is nearest
 the mean over the level's own registers, so the file needs nothing outside it.
 
-The top's UPF puts the six partitions and the fetch-port buffers (``u_fetch_in_buffer_*``,
-``u_fetch_out_buffer_*``) in PD_HPU. ASAP7 has no isolation cell, so the UPF states no isolation and the
-clamps are ordinary AND gates of the design (``u_clamp_0`` to ``u_clamp_5``, in PD_TOP). The top's power
-grid stage reads this UPF and takes the switched domain's instances and supply from it, and both the clamp
-check and the UPF check of the final layout read the same file. The partition's UPF has a single domain,
+The top's UPF puts the six partitions, the fetch-port buffers (``u_fetch_in_buffer_*``,
+``u_fetch_out_buffer_*``) and the 264 spare and tie cells of the fetch-buffer strip (groups
+``spare_g22`` to ``spare_g43``) in PD_HPU. ASAP7 has no isolation cell, so the UPF states no isolation and
+the clamps are ordinary AND gates of the design (``u_clamp_0`` to ``u_clamp_5``, in PD_TOP). The top's power
+grid stage reads this UPF and takes the switched domain's instances and supply from it, and the clamp check,
+the power-off simulation and the UPF check of the final layout read the same file. The UPF check takes each
+cell's domain from the UPF alone and compares it with the cell's supply pins in the final DEF. The partition's UPF has a single domain,
 whose supply the parent switches as a whole.
 
 SRAM models
@@ -341,4 +343,5 @@ inputs on the group's own tie cells and their outputs unloaded. Instances are na
 The partition has 48 groups (480 cells), every logic cell within 25 um of a full group; the top has 44
 (440 cells), every logic cell within 50 um. The spare flops are in no scan chain. Their clocks are on the
 level's clock tree, except the 22 top spare flops in the fetch-buffer strip, whose clocks are tied, so that
-no clock buffer of the always-on tree stands in the VDD_HPU strip.
+no clock buffer of the always-on tree stands in the VDD_HPU strip. The strip's groups are on VDD_HPU and
+in PD_HPU, the south strip's on VDD and in PD_TOP.

@@ -27,22 +27,33 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call power_intent_level,$(level))))
 
-# A copy of the top's UPF that leaves one fetch buffer group out of the switched domain must fail.
+# Copies of the top's UPF that leave one fetch buffer group, or one spare flop of the north strip, out of the
+# switched domain must fail on that group's or that cell's supply pins.
+POWER_INTENT_FAULTS := buffer spare
+POWER_INTENT_FAULT_buffer := u_fetch_out_buffer_3
+POWER_INTENT_FAULT_spare := spare_g30_flop
+
 .PHONY: power-intent-check power-intent-fault
 power-intent-check: $(foreach level,$(HANDOFF_LEVELS),$(LEVEL_BUILD_$(level))/reports/power_intent.txt)
 
 power-intent-fault: $(TOP_BUILD)/6_final.def
 	@mkdir -p $(TOP_BUILD)/upf_fault
-	sed 's/ u_fetch_out_buffer_3 / /' $(TOP_UPF) > $(TOP_BUILD)/upf_fault/without_buffer_3.upf
-	@if $(call power_intent_check,yamuna_ic,$(TOP_BUILD)/upf_fault/without_buffer_3.upf,$(TOP_BUILD)/upf_fault/power_intent.log); then \
-	    echo "FAULT FAIL the power intent check passed a UPF without u_fetch_out_buffer_3"; exit 1; \
-	fi
-	@grep -E '^(MISMATCH|POWER INTENT|PD_)' $(TOP_BUILD)/upf_fault/power_intent.log
-	@if grep -q '^MISMATCH u_fetch_out_buffer_3' $(TOP_BUILD)/upf_fault/power_intent.log; then \
-	    echo "FAULT PASS the power intent check failed on the cells of u_fetch_out_buffer_3"; \
+	@status=0; \
+	$(foreach fault,$(POWER_INTENT_FAULTS),\
+	name=$(POWER_INTENT_FAULT_$(fault)); copy=$(TOP_BUILD)/upf_fault/without_$(fault).upf; \
+	sed "s/ $$name\( \|$$\)/\1/" $(TOP_UPF) > $$copy; \
+	if cmp -s $(TOP_UPF) $$copy; then \
+	    echo "FAULT FAIL $$name is not in $(TOP_UPF)"; status=1; \
+	elif $(call power_intent_check,yamuna_ic,$$copy,$(TOP_BUILD)/upf_fault/without_$(fault).log); then \
+	    echo "FAULT FAIL the power intent check passed a UPF without $$name"; status=1; \
+	elif grep -q "^MISMATCH $$name[./]" $(TOP_BUILD)/upf_fault/without_$(fault).log; then \
+	    grep -E '^(MISMATCH|POWER INTENT|PD_)' $(TOP_BUILD)/upf_fault/without_$(fault).log; \
+	    echo "FAULT PASS the power intent check failed on the cells of $$name"; \
 	else \
-	    echo "FAULT FAIL the power intent check failed, but not on u_fetch_out_buffer_3"; exit 1; \
-	fi
+	    tail -3 $(TOP_BUILD)/upf_fault/without_$(fault).log; \
+	    echo "FAULT FAIL the power intent check failed, but not on $$name"; status=1; \
+	fi;) \
+	exit $$status
 
 # HAND-OFF
 # One folder a level with every view that integration takes, and a manifest of them. A level is assembled

@@ -14,7 +14,6 @@ SRAM_CELL = re.compile(r"^fakeram_(\d+)x(\d+)$")
 KIT_CELL = re.compile(r"^[A-Za-z0-9]+_ASAP7_75t_(R|L|SL)$")
 CLAMP_NAME = re.compile(r"^u_clamp_(\d+)\.g_bit\[(\d+)\]\.u_and$")
 BUFFER_NAME = re.compile(r"^u_fetch_(in|out)_buffer_\d+\.")
-SWITCHED_NAME = re.compile(r"^(u_cluster_\d+|u_fetch_(in|out)_buffer_\d+)\.")
 SCAN_PORTS = ("clk", "scan_en", "scan_in")
 SHIFT_MARGIN = 2
 
@@ -195,6 +194,10 @@ def chain_length(path):
     return max(lengths.values())
 
 
+def in_domain(name, elements):
+    return name in elements or any(check_clamps.under(name, element) for element in elements)
+
+
 def split_cells(cells, state_cells):
     state = []
     srams = []
@@ -297,7 +300,7 @@ def partition_module(form, registers, state, srams, outputs, enums, buffers, shi
     return lines
 
 
-def top_module(form, registers, state, buffers, clamps):
+def top_module(form, registers, state, buffers, switched_state, clamps):
     scope = TOP_CELL
     flops = [(name, cell) for name, cell in state if not cell.gated]
     gates = [(name, cell) for name, cell in state if cell.gated]
@@ -306,25 +309,29 @@ def top_module(form, registers, state, buffers, clamps):
     lines.append(f"  localparam int REGISTER_BITS = {sum(r.bits() for r in registers) + len(flops)};")
     lines.append(f"  localparam int CLOCK_GATES = {len(gates)};")
     lines.append(f"  localparam int BUFFERS = {len(buffers)};")
+    lines.append(f"  localparam int SWITCHED_SPARES = {len(switched_state)};")
     lines.append(f"  localparam int CLAMPS = {len(clamps)};")
     lines.append("")
 
-    lines.append("  // FETCH-PORT BUFFERS")
+    # Outputs of the switched cells: the fetch-port buffers and the north strip's spare flops
+    outputs = [f"{path_of(name, form, scope)}.Y" for name in buffers]
+    outputs += [f"{path_of(name, form, scope)}.{cell.pin}" for name, cell in switched_state]
+    lines.append("  // SWITCHED CELLS OF THE TOP")
     lines.append("  task automatic remove();")
-    for name in buffers:
-        lines.append(f"    force {path_of(name, form, scope)}.Y = 1'bx;")
+    for output in outputs:
+        lines.append(f"    force {output} = 1'bx;")
     lines.append("  endtask")
     lines.append("")
     lines.append("  task automatic restore();")
-    for name in buffers:
-        lines.append(f"    release {path_of(name, form, scope)}.Y;")
+    for output in outputs:
+        lines.append(f"    release {output};")
     lines.append("  endtask")
     lines.append("")
-    lines.append("  function automatic int known_buffers();")
+    lines.append("  function automatic int known_switched();")
     lines.append("    int known;")
     lines.append("    known = 0;")
-    for name in buffers:
-        lines.append(f"    known += $countbits({path_of(name, form, scope)}.Y, '0, '1);")
+    for output in outputs:
+        lines.append(f"    known += $countbits({output}, '0, '1);")
     lines.append("    return known;")
     lines.append("  endfunction")
     lines.append("")
@@ -436,6 +443,7 @@ def main():
     parser.add_argument("--cells", nargs="+", required=True, help="the kit's models of its register cells")
     parser.add_argument("--sources", nargs="*", default=[], help="RTL sources, for their enumerated types")
     parser.add_argument("--chains", help="scan chains of the routed partition")
+    parser.add_argument("--upf", required=True, help="the top's UPF, whose switched domain gives the top's switched cells")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -458,13 +466,16 @@ def main():
             top_instances = module.instances
             scan_inputs = scan_buffers(partition)
             shifts = chain_length(arguments.chains) + SHIFT_MARGIN
+        domain_name, elements = check_clamps.read_switched_domain(arguments.upf)
         top_state, top_srams = split_cells(top_cells, state_cells)
         state, srams = split_cells(cells, state_cells)
-        # Spare flops drive nothing and take a tied input, so their state reaches no logic. They are left
-        # out of both counts: the partitions' spares hold no chain that could flush them with the supply
-        # off, and the top's spares in the VDD_HPU strip have their clock tied and are never written.
-        spares = [name for name, cell in top_state + state if name.startswith("spare_")]
-        top_state = [(name, cell) for name, cell in top_state if not name.startswith("spare_")]
+        # The top's registers in the switched domain are the spare flops of the north strip, which the UPF
+        # names. They lose their state with the supply, like the fetch-port buffers' outputs.
+        switched_state = [(name, cell) for name, cell in top_state if in_domain(name, elements)]
+        top_state = [(name, cell) for name, cell in top_state if (name, cell) not in switched_state]
+        # The partitions' spare flops stand on no scan chain, so the flush cannot make them unknown with the
+        # supply off. They drive nothing and take a tied input, and are left out of the partition's count.
+        spares = [name for name, cell in state if name.startswith("spare_")]
         state = [(name, cell) for name, cell in state if not name.startswith("spare_")]
         clamps = clamp_ports(top_instances)
         buffers = [name for cell, name in top_cells if BUFFER_NAME.match(name)]
@@ -472,9 +483,12 @@ def main():
 
         if top_srams:
             raise HookError(f"the top holds SRAMs: {', '.join(name for name, cell in top_srams[:3])}")
-        for name, cell in top_state:
-            if SWITCHED_NAME.match(name):
-                raise HookError(f"register {name} of the switched domain found in the top")
+        for name, cell in switched_state:
+            if not name.startswith("spare_") or cell.gated:
+                raise HookError(f"register {name} of {domain_name} found in the top")
+        for name in buffers:
+            if not in_domain(name, elements):
+                raise HookError(f"fetch-port buffer {name} is not in {domain_name} of {arguments.upf}")
         for label, items in (("partition registers", registers + state), ("partition SRAMs", srams),
                              ("partition outputs", outputs), ("always-on registers", top_registers + top_state),
                              ("fetch-port buffers", buffers), ("clamps", clamps)):
@@ -491,15 +505,15 @@ def main():
              "`timescale 1ns/1ps", "", f"`define POWER_OFF_CLAMPS {len(clamps)}", ""]
     lines += partition_module(arguments.form, registers, state, srams, outputs, enums, scan_inputs, shifts)
     lines.append("")
-    lines += top_module(arguments.form, top_registers, top_state, buffers, clamps)
+    lines += top_module(arguments.form, top_registers, top_state, buffers, switched_state, clamps)
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     partition_bits = sum(register.bits() for register in registers) + len(state)
     top_bits = sum(register.bits() for register in top_registers) + len(top_state)
     print(f"HOOKS {arguments.form}: partition {len(registers) + len(state)} registers ({partition_bits} bits), "
           f"{len(srams)} SRAMs, {len(outputs)} outputs; top {len(top_registers) + len(top_state)} always-on "
-          f"registers ({top_bits} bits), {len(buffers)} fetch-port buffers, {len(clamps)} clamps; "
-          f"{len(spares)} spare flops left out")
+          f"registers ({top_bits} bits), {len(buffers)} fetch-port buffers, {len(switched_state)} switched spare "
+          f"flops, {len(clamps)} clamps; {len(spares)} partition spare flops left out")
     return 0
 
 

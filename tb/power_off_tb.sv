@@ -406,8 +406,8 @@ module power_off_tb;
     known = `KNOWN_PARTITION_STATE;
     if (known != 0)
       fail($sformatf("%0d register bits of the partitions are known with VDD_HPU off", known));
-    if (dut.u_top_power_view.known_buffers() != 0)
-      fail("fetch-port buffer outputs known with VDD_HPU off");
+    if (dut.u_top_power_view.known_switched() != 0)
+      fail("outputs of the top's switched cells known with VDD_HPU off");
     if ($countbits(dut.u_top_power_view.clamp_inputs(), '0, '1) != 0)
       fail("a clamp input is known with VDD_HPU off");
   endtask
@@ -713,9 +713,10 @@ module power_off_tb;
              clamp_openings, fewest_reset_edges);
     $display("CHECKS %0d always-on clock gates, %0d cycles of an unknown scan output through an open clamp",
              dut.u_top_power_view.CLOCK_GATES, unknown_scan_outputs);
-    $display("CHECKS partition state %0d registers of %0d bits each, %0d SRAMs each, fetch-port buffers %0d",
+    $display("CHECKS partition state %0d registers of %0d bits each, %0d SRAMs each, fetch-port buffers %0d, switched spare flops %0d",
              dut.u_cluster_0.u_partition_supply.REGISTERS, dut.u_cluster_0.u_partition_supply.REGISTER_BITS,
-             dut.u_cluster_0.u_partition_supply.SRAMS, dut.u_top_power_view.BUFFERS);
+             dut.u_cluster_0.u_partition_supply.SRAMS, dut.u_top_power_view.BUFFERS,
+             dut.u_top_power_view.SWITCHED_SPARES);
     if (check_count == 0)
       fail("no fetch response was checked");
     if (drops != 3)

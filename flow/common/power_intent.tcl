@@ -5,8 +5,8 @@ set ::power_intent_logic_types {CORE CORE_TIEHIGH CORE_TIELOW BLOCK}
 # ground nets, whether it holds the top scope, and the instances that its elements name. The reader keeps
 # element and supply port names as text and offers no query for supply nets, so the supply commands are
 # recorded on their way to it, and every name is matched against the design here. A name that matches
-# nothing fails.
-proc read_power_intent {upf_file} {
+# nothing fails, unless it matches the pattern later, for cells that the layout has yet to add.
+proc read_power_intent {upf_file {later {}}} {
   set block [ord::get_db_block]
 
   # SUPPLY COMMANDS
@@ -76,8 +76,6 @@ proc read_power_intent {upf_file} {
   }
 
   set matched {}
-  set spares {}
-  set fences {}
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
     set owner [lindex $scope 0]
@@ -85,40 +83,20 @@ proc read_power_intent {upf_file} {
     foreach position [regexp -all -inline -indices {[./]} $inst_name] {
       lappend prefixes [string range $inst_name 0 [lindex $position 0]-1]
     }
-    set named 0
     foreach prefix $prefixes {
       if {[dict exists $owners $prefix]} {
         set owner [dict get $owners $prefix]
         dict set matched $prefix 1
-        set named 1
         break
       }
     }
-    if {!$named && [string match spare_* $inst_name] && [$inst getRegion] ne "NULL"} {
-      lappend spares $inst
-      continue
-    }
-    if {$named && [$inst getRegion] ne "NULL"} {
-      dict set fences [[$inst getRegion] getName] $owner
-    }
     lappend members($owner) $inst
-  }
-
-  # SPARE CELLS
-  # No element names the spare cells, which the layout adds. A spare group in a fence takes the domain of the
-  # fence's named cells, whose rails it stands on.
-  foreach inst $spares {
-    set fence [[$inst getRegion] getName]
-    if {![dict exists $fences $fence]} {
-      error "spare cell [$inst getName] stands in the fence $fence, which holds no cell of a domain"
-    }
-    lappend members([dict get $fences $fence]) $inst
   }
   foreach name [array names members] {
     dict set domains $name instances $members($name)
   }
   foreach element [dict keys $owners] {
-    if {![dict exists $matched $element]} {
+    if {![dict exists $matched $element] && !($later ne "" && [string match $later $element])} {
       error "$upf_file: element $element of [dict get $owners $element] matches no instance of [$block getName]"
     }
   }
@@ -146,8 +124,8 @@ proc read_power_intent {upf_file} {
 # Returns the one domain that does not hold the top scope, as a dict of its supply nets, its partitions
 # and every cell to put on its supply. Each of its cells must stand in the fence region, and every logic
 # cell in the fence must belong to it. The fence's physical cells (taps) join it.
-proc read_switched_domain {upf_file region} {
-  set domains [read_power_intent $upf_file]
+proc read_switched_domain {upf_file region {later {}}} {
+  set domains [read_power_intent $upf_file $later]
   set switched [lmap {name domain} $domains { if {[dict get $domain top]} continue; set name }]
   if {[llength $switched] != 1} {
     error "$upf_file: [llength $switched] switched domains, expected one"

@@ -16,9 +16,10 @@ global_connect
 
 # The partitions' own VDD pin is the switched rail VDD_HPU at the top. The global rules follow neither a
 # region nor a later rule for the same pin, so the switched domain's instances, as the UPF names them, and
-# the taps of its fence are moved to its supply here, and counted.
+# the taps of its fence are moved to its supply here, and counted. The spare cells that the UPF names come
+# only with placement.
 source $::env(FLOW_COMMON)/power_intent.tcl
-set switched [read_switched_domain $::env(UPF_FILE) [$block findRegion hpu]]
+set switched [read_switched_domain $::env(UPF_FILE) [$block findRegion hpu] spare_*]
 set hpu [odb::dbNet_create $block [dict get $switched supply]]
 $hpu setSpecial
 $hpu setSigType POWER
