@@ -304,7 +304,7 @@ define power_off_rtl_hooks
 	    || { tail -5 $(1)/elaboration.log; exit 1; }
 	@$(call rtl_elaboration,$(1)/cluster.sv,cluster,$(POWER_OFF_LIBS),,$(2)) >> $(1)/elaboration.log 2>&1 \
 	    || { tail -5 $(1)/elaboration.log; exit 1; }
-	python3 scripts/power_off_hooks.py --form rtl --top $(1)/yamuna_ic.sv --partition $(1)/cluster.sv \
+	python3 scripts/power_off_hooks.py --form rtl --top $(1)/yamuna_ic.sv --partition $(1)/cluster.sv --upf $(CHECK_UPF) \
 	    --cells $(KIT_REGISTER_MODELS) --sources $(2) -o $(1)/hooks.sv
 	@printf '%s\n' $(2) $(SRAM_MODELS) $(KIT_RVT_MODELS) $(1)/hooks.sv $(POWER_OFF_BENCH) > $(1)/files.f
 endef
@@ -312,7 +312,7 @@ endef
 # Writes the bound modules from the netlists: $(1) folder, $(2) top netlist, $(3) partition netlist
 define power_off_netlist_hooks
 	@mkdir -p $(1)
-	python3 scripts/power_off_hooks.py --form netlist --top $(2) --partition $(3) --chains $(POWER_OFF_CLUSTER_CHAINS) \
+	python3 scripts/power_off_hooks.py --form netlist --top $(2) --partition $(3) --chains $(POWER_OFF_CLUSTER_CHAINS) --upf $(CHECK_UPF) \
 	    --cells $(KIT_REGISTER_MODELS) -o $(1)/hooks.sv
 	@printf '%s\n' $(2) $(3) $(SRAM_MODELS) $(KIT_RVT_MODELS) $(wildcard $(CHECKS_BUILD)/cells/*.v) $(1)/hooks.sv \
 	    $(POWER_OFF_BENCH) > $(1)/files.f
