@@ -61,8 +61,9 @@ $(CLUSTER_BUILD)/1_synth.v: $(CLUSTER_BUILD)/1_synth.md5 $(CLUSTER_BUILD)/lib/co
 
 # FLOORPLAN
 # ROUTED_GROWTH is the routed partition's cell area over its scan netlist's (cluster-full-6: 7,902 and
-# 6,808 um2). CORE_WIDTH holds four data SRAMs and three columns wide enough for the south pins.
-CLUSTER_FLOORPLAN_SETTINGS = UTILIZATION=0.63 ROUTED_GROWTH=1.16 CORE_WIDTH=153.792 CORE_MARGIN=1.08 \
+# 6,808 um2). CORE_WIDTH holds four data SRAMs and three columns wide enough for the south pins. CORE_ROWS
+# is the outline of release 1.3, 22,569.4 um2 of die against the goal of 22,600.
+CLUSTER_FLOORPLAN_SETTINGS = UTILIZATION=0.63 ROUTED_GROWTH=1.16 CORE_WIDTH=153.792 CORE_ROWS=528 CORE_MARGIN=1.08 \
     MACRO_HALO=1.08 TAG_CHANNEL=3 TAG_GAP=8 PIN_STRIP=3
 
 $(CLUSTER_BUILD)/2_floorplan.md5: $(CLUSTER_BUILD)/1_synth.v FORCE

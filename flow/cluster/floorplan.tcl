@@ -12,7 +12,8 @@ source $platform/setRC.tcl
 # CORE SIZE
 # The core is sized from the synthesized cells: each flop grows by its scan twin, the whole then by the
 # growth measured from the scan netlist to the routed partition, and macros count at their outline. The
-# width is fixed by the south band of SRAMs and pins, so the area sets the number of rows, rounded up.
+# width is fixed by the south band of SRAMs and pins. The outline is frozen at CORE_ROWS rows, and the
+# projected area must fit them within half a point of the target utilization.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
@@ -38,11 +39,16 @@ set row_height 0.27
 set site_width 0.054
 set sites [expr {int(round($::env(CORE_WIDTH) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
-set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+set rows $::env(CORE_ROWS)
 set core_height [expr {$rows * $row_height}]
 set margin $::env(CORE_MARGIN)
-puts [format "cells %.0f um2, with scan %.0f, projected routed %.0f, macros %.0f, core %.0f x %.2f um" \
-    $cell_area $scan_area $routed_area $macro_area $core_width $core_height]
+set projected [expr {100.0 * ($routed_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "cells %.0f um2, with scan %.0f, projected routed %.0f, macros %.0f, core %.0f x %.2f um, %.1f%% projected" \
+    $cell_area $scan_area $routed_area $macro_area $core_width $core_height $projected]
+if {abs($projected - 100.0 * $::env(UTILIZATION)) > 0.5} {
+    error [format "the projected %.0f um2 needs %.0f rows, the frozen outline has %d" \
+        [expr {$routed_area + $macro_area}] [expr {ceil($core_area / $core_width / $row_height)}] $rows]
+}
 
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
 source $platform/openRoad/make_tracks.tcl
