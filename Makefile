@@ -292,7 +292,7 @@ ci-layout:
 	$(MAKE) -j1 ci-yamuna_ic
 
 ci-cluster: cluster cluster-final-equivalence
-	$(call listed_miss,cluster_routed_utilization,$(MAKE) cluster-check-routed)
+	$(MAKE) cluster-check-routed
 	python3 scripts/check_flow_results.py --level cluster \
 	    --timing $(CLUSTER_BUILD)/reports/6_final_func.txt $(CLUSTER_BUILD)/reports/6_final_scan_shift.txt \
 	    --drc $(CLUSTER_BUILD)/reports/6_route_check.rpt $(CLUSTER_BUILD)/reports/6_final_drc.rpt
