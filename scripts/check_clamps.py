@@ -510,10 +510,14 @@ def check(connectivity, block_ports, top_ports, domain):
 
     # Switched domain
     # The partitions are the UPF elements that are partition instances, numbered west to east by name as the
-    # floorplan places them. The other elements hold the fetch-port buffers.
+    # floorplan places them. The other elements hold the fetch-port buffers and the spare cells that the
+    # layout adds, which a netlist from before placement, one without any spare cell, lacks.
     domain_name, elements = domain
     instance_names = connectivity.instances.keys()
+    placed = any(name.startswith("spare_") for name in instance_names)
     for element in elements:
+        if not placed and element.startswith("spare_"):
+            continue
         if element not in connectivity.instances and not any(under(name, element) for name in instance_names):
             violations.append(f"{domain_name} element {element}: matches no instance of the netlist")
     partition_names = sorted((element for element in elements
