@@ -357,3 +357,42 @@ Each row names the run that closes it.
      - minor
      - The mix is the kit's: inverters, NAND2, NOR2, AOI22, OAI22, AO22 and a flop, with its tie cells.
      - ``make check-spares``.
+
+The loop rule of release 1.4 was reviewed in the same way: cases were worked through the changed rule,
+some of them in short simulations of one fetch unit, with nested loops, inner loops in each line, calls
+to a helper above and below a loop, entries from above and below, and 1, 2 and 3 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A call from a loop's head to a helper far above it, or a jump from the head over four lines, marks
+       the long range from the head to the line left. The loop's own branch back stays inside that range
+       and never marks the loop, so the head is the victim on every pass: 48 instructions in 52 cycles on
+       a three-line loop.
+     - serious
+     - A range longer than the line buffers gives way to a later backward branch that meets the marking
+       rule.
+     - Bench runs ``+test=loop2`` and ``+test=loop3``, each with a call and a jump before a loop of 60
+       passes.
+   * - L2
+     - A loop over the last line of the address space and the first two: the branch back goes to a higher
+       address, so no range is marked, and prefetch stops at the last line. 56 cycles for 48 instructions.
+     - minor
+     - None in the RTL. Such a loop needs two regions that meet at the end of the space. The interface
+       specification states the exception.
+     - None.
+   * - L3
+     - A core that requests one word past the branch back, in the next line, leaves the loop's head out of
+       the two lines recorded, so the loop is marked one pass late, or never if it happens on every pass.
+     - minor
+     - None in the RTL. The interface specification states that the loop rate assumes no request past the
+       branch back.
+     - None.
+

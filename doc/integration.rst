@@ -86,14 +86,14 @@ The views were checked against the routed netlists in one context (run abstract-
 in a wrapper that drives its pins straight, ``clk`` is ideal at the view's pin, and the port budgets of the
 level's functional constraints count from that ``clk`` edge, since a view has no register to count from.
 In that context the worst setup and hold slack of every port group at the slow and fast corners agrees
-with the routed netlist within 2.0 ps (1.1 ps at most in the partition and 1.3 ps at the top on the
-hand-off layouts of release 1.3, run checks-13).
+with the routed netlist within 2.0 ps (0.8 ps at most in the partition and 1.2 ps at the top on the
+hand-off layouts of release 1.4, run checks-14).
 Integration should time the views in the same way.
 
 - The top's view has ``clk`` as its only clock pin, and relates the AXI4-Lite pins to it. The master's
   clock ``axi_clk_out`` rises on every second ``clk`` edge, so an AXI4-Lite transfer has two ``clk``
   cycles, and its budgets count from ``axi_clk_out``, whose latency the view does not give (the routed
-  netlist of release 1.3 in the sessions of the timing view check, run checks-13):
+  netlist of release 1.4 in the sessions of the timing view check, run checks-14):
 
   .. list-table::
      :header-rows: 1
@@ -103,14 +103,14 @@ Integration should time the views in the same way.
        - slow
        - fast
      * - late
-       - 574.5 ps
-       - 315.3 ps
+       - 564.3 ps
+       - 306.4 ps
      * - early
-       - 500.4 ps
-       - 275.8 ps
-     * - credit for the clock path shared with the AXI4-Lite registers
-       - 70.8 ps
-       - 37.2 ps
+       - 491.1 ps
+       - 268.1 ps
+     * - credit for the clock path shared with the AXI4-Lite output registers
+       - 57.6 ps
+       - 30.8 ps
 
   ``constraints/yamuna_ic_abstract.sdc`` writes this context out. The view cannot credit the clock path
   that ``axi_clk_out`` shares with the registers behind the AXI4-Lite ports, so against the view those
@@ -118,9 +118,9 @@ Integration should time the views in the same way.
   ``axi_clk_out`` carries the latency, but not the credit (run record Timing views against the routed
   netlists, section Forwarded clock in the top's view). The top's flow therefore puts a delay cell on
   each output path that needs one, in its fast-corner session, until the output holds with 14 ps without
-  the credit. Against the hand-off view they read +31.1 ps of hold at the fast corner and +86.8 ps at the
-  slow one, with the 8 ps uncertainty and without the credit, and +535.0 ps of setup at the slow corner
-  (run checks-13, ``make yamuna_ic-axi-report``).
+  the credit. Against the hand-off view they read +23.0 ps of hold at the fast corner and +71.4 ps at the
+  slow one, with the 8 ps uncertainty and without the credit, and +495.2 ps of setup at the slow corner
+  (run checks-14, ``make yamuna_ic-axi-report``).
 - ``rst_n``, ``rst_axi_n`` and ``hpu_power_ok`` are asynchronous. Their bound to the first synchronizer
   stage is met inside the block, and the view's arcs on them must not be used.
 - ``scan_in`` carries no data in functional mode.

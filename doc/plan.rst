@@ -173,8 +173,8 @@ The top has two trees from ``clk``, which share the trunk's root at the middle o
 
 A partition's registers sit the insertion of its timing view after its clock pin (about 230 ps), behind
 the trunk and the gate, while the register tree over the strip takes about 320 ps from the root. Delay
-buffers go ahead of the register tree's root until the two stand level on the placement's estimates (four
-in the top of release 1.3). They are cell delays, as most of the partitions' path is, so the two stay level
+buffers go ahead of the register tree's root until the two stand level on the placement's estimates (two
+in the top of release 1.4). They are cell delays, as most of the partitions' path is, so the two stay level
 at the fast corner as well.
 
 On the routed top, extracted as sign-off extracts it, the six partitions come out up to about 40 ps apart,

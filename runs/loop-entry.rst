@@ -25,7 +25,8 @@ rule and what a unit keeps and fetches in a range that it cannot hold.
 Bench
 -----
 
-The loop2 and loop3 runs gained the four inputs of this case after their own loops: the call and the
+The bench already has twelve runs, the most that sign-off takes, so the loop2 and loop3 runs gained the
+four inputs of this case after their own loops: the call and the
 jump, each with a three-line loop (loop3) and a two-line loop (loop2), 60 passes. Each input runs on one
 core in each partition at once, a different unit in each, with the other cores idle. The run counts the
 responses from the third pass of the last loop to its end and fails on any cycle without one. The

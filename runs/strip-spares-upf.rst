@@ -22,7 +22,7 @@ Fix
   flops count as always-on registers. The partitions' 48 spare flops stay out of the partition's count,
   since no scan chain reaches them to flush them with the supply off.
 
-The strip's fill step moves every cell of the strip onto VDD_HPU. On the routed top it moved 10,191 cells:
+The strip's fill step moves every cell of the strip onto VDD_HPU. On the routed top it moved 10,212 cells:
 the fetch-port buffers, the 22 spare groups, taps, decaps and fill. The UPF check compares every logic
 cell of the final DEF with its domain, so any other logic cell on the switched rail would show as a
 mismatch. None did.
@@ -32,7 +32,7 @@ Runs
 
 ``make power-intent-check power-intent-fault`` on the routed top of release 1.4 (checks-14)::
 
-    PD_TOP: 38803 cells on VDD and VSS, 0 supply pins elsewhere
+    PD_TOP: 37680 cells on VDD and VSS, 0 supply pins elsewhere
     PD_HPU: 1878 cells on VDD_HPU and VSS, 0 supply pins elsewhere
     POWER INTENT PASS every logic cell of build/yamuna_ic/6_final.def is on its domain's supply in upf/yamuna_ic.upf
     MISMATCH u_fetch_out_buffer_3.g_bit\[0\].u_buffer/VDD on VDD_HPU, PD_TOP has VDD
