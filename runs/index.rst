@@ -980,6 +980,78 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0
      - passed in 21 min 42 s
+   * - rt-loop-entry (loop-entry)
+     - ef9e77f
+     - loop2 and loop3 on the RTL before and after the loop fix, and at 2 entries
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - before: 0.924 and 0.891 a cycle, BENCH FAIL; after: 1.000, BENCH PASS
+   * - cluster-peak-1 (peak-power)
+     - c802db9
+     - sign-off power and IR at the peak, 530-row partition
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21.899 mW; drop 0.156% VDD, 0.148% VSS
+   * - cluster-r14-1 (release-1-4)
+     - c802db9
+     - whole sign-off of the partition with the loop fix, 530 rows
+     - +11.2 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0
+     - FAIL on the die goal alone, 22,654 um2; 7,789.7 um2 of cells
+   * - cluster-r14-2 (release-1-4)
+     - 778b72f
+     - whole sign-off of the partition at 528 rows, recorded
+     - +17.7 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 passed; 7,718.2 um2, 34,194 cells; 21.851 mW at the peak
+   * - yamuna-ic-r14-1 (release-1-4)
+     - 778b72f
+     - whole sign-off of the top, recorded
+     - +11.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0
+     - FAIL on the clamp_left_out fault's clean copy; 143.580 mW at the peak, own 12.471 mW
+   * - top-trim-1 (release-1-4)
+     - none
+     - the top from the floorplan with a trunk trim that slows the others toward a late partition
+     - flow
+     - 0
+     - flow
+     - 0
+     - 0
+     - lags spread 21 ps, taken back
+   * - checks-14 (release-1-4)
+     - 81ecf55
+     - the project's checks on release 1.4's routed netlists and RTL
+     - +12.0 (flat)
+     - 0
+     - +8.1 (flat)
+     - n/a
+     - n/a
+     - every check passes; fetch-port clock spread 16.9 ps
+   * - yamuna-ic-r14-2 (release-1-4)
+     - 552beed
+     - whole sign-off of the top with the release bars
+     - +11.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 passed; record 20 of 20 within 2%
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
