@@ -81,3 +81,10 @@ ci-run-20 (d9800c5), after the review's mends (the standby bench on the testbenc
 shared check for drivers without parasitics, the unused balance procedures out of the top's flow), passed
 on a clean clone of an otherwise idle machine in 21 min 42 s, with the routed partition's utilization as
 its one listed miss.
+
+ci-run-21 (32dc338), release 1.4's CI: the loop runs with their four inputs from above, the routed
+partition held to the floorplan check with no listed miss, the clamp check, UPF check and power-off
+simulation on the UPF that names the strip's spare cells. It passed in 28 min 38 s on a clean clone with
+an empty home folder, on an otherwise idle machine. ``make handoff`` in that clone then gave manifests equal
+to the main build's at both levels, SHA-256 for SHA-256 (12 files of the partition, 13 of the top; run
+handoff-14).

@@ -1052,6 +1052,24 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0
      - SIGNOFF PASS, 31 passed; record 20 of 20 within 2%
+   * - ci-run-21 (ci-time)
+     - 32dc338
+     - CI on a clean clone, machine otherwise idle
+     - flow
+     - 0
+     - flow
+     - 0
+     - 0
+     - passed in 28 min 38 s
+   * - handoff-14 (ci-time)
+     - 32dc338
+     - ``make handoff`` in the main build and in ci-run-21's clean clone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - both manifests equal
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
