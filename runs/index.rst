@@ -1070,6 +1070,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - n/a
      - n/a
      - both manifests equal
+   * - cluster-r14-3 (release-1-4)
+     - 18ab84f
+     - whole sign-off of the partition with the release bars
+     - +17.7 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 passed
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

@@ -91,6 +91,9 @@ Runs
    * - yamuna-ic-r14-2
      - 552beed
      - SIGNOFF PASS with the release bars, 31 passed, its figures within 2% of the recorded ones
+   * - cluster-r14-3
+     - 18ab84f
+     - SIGNOFF PASS with the release bars, 30 passed, its figures within 2% of the recorded ones
 
 The project's checks (checks-14), on the routed top with its six routed partitions and on the RTL: flat
 timing from the top's reference (+12.0 ps setup, +8.1 ps hold) and from the block's mean (+7.9 ps, +8.1
