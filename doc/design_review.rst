@@ -358,8 +358,8 @@ Each row names the run that closes it.
      - The mix is the kit's: inverters, NAND2, NOR2, AOI22, OAI22, AO22 and a flop, with its tie cells.
      - ``make check-spares``.
 
-The loop rule of release 1.4 was reviewed in the same way: cases were worked through the changed rule,
-some of them in short simulations of one fetch unit, with nested loops, inner loops in each line, calls
+The loop rule of release 1.4 was reviewed against the requirements and the plan: cases were worked
+through the changed rule, some of them in short simulations of one fetch unit, with nested loops, inner loops in each line, calls
 to a helper above and below a loop, entries from above and below, and 1, 2 and 3 entries.
 
 .. list-table::

@@ -508,11 +508,11 @@ starts a refill. The following rules set the throughput.
 * Prefetch stops at the last line of the 32-bit address space and does not wrap.
 
 With three entries, a core therefore sustains one instruction per cycle on straight-line code that is
-resident in the partition's banks, and on loops of up to three lines from the third pass on. The loop
-rate assumes that the core requests no word past the branch back. It does not hold for a loop that
-crosses the end of the address space, where prefetch stops and the branch back is not backward. This rate is
-the testbench figure ``sustained_ipc`` (at least 1.0 for every core). With one or two entries the rate is
-one instruction per cycle only within a line. The cycles that follow a branch that misses the line
+resident in the partition's banks, and on loops of up to three lines from the third pass on. This rate is
+the testbench figure ``sustained_ipc`` (at least 1.0 for every core). The loop rate assumes that the core
+requests no word past the branch back, and it does not hold for a loop that crosses the end of the
+address space, where prefetch stops and the branch back is not backward. With one or two entries the
+rate is one instruction per cycle only within a line. The cycles that follow a branch that misses the line
 buffers are not specified beyond the first instruction's latency.
 
 Fetch errors

@@ -399,8 +399,8 @@ partition to 63% within half a point, so a core sized for less fails as well.
 
 The width is fixed, and the height was taken from the projected area and is now frozen at 528 rows. The
 floorplan stage fails if the projected routed area no longer fits them within half a point of 63%. The
-width holds the four data SRAMs (16.72 um each) and three logic columns of about 29 um. The middle column carries about 180 south pins
-at three tracks each (26 um), and each outer column holds two tag SRAMs and the bank logic beside its
+width holds the four data SRAMs (16.72 um each) and three logic columns of about 29 um. The middle
+column carries about 180 south pins at three tracks each (26 um), and each outer column holds two tag SRAMs and the bank logic beside its
 data SRAMs' pins. A narrower core would push the south pins over the SRAMs. The north edge gives each
 fetch unit 38 um for its 67 ports. The placer puts the line-buffer registers of most fetch units beside the
 data SRAMs' read pins, inside the band, so the crossbar's 128-bit paths are short and do not span the

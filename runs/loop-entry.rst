@@ -18,21 +18,21 @@ Fix
 
 A range longer than ``LINE_BUFFER_ENTRIES`` lines now gives way to a later backward branch that meets
 the marking rule (rtl/cluster/fetch_unit.sv, stream history and loop range). The unit records at marking
-time whether the range is longer than its entries, so the condition costs one flop and no wide compare
-on the marking path. The interface specification's section Line buffers, prefetch and loops states the
+time whether the range is longer than its entries, in one flop beside the range's bounds, so the marking
+condition gains one gate and no wide compare. The interface specification's section Line buffers, prefetch and loops states the
 rule and what a unit keeps and fetches in a range that it cannot hold.
 
 Bench
 -----
 
 The bench already has twelve runs, the most that sign-off takes, so the loop2 and loop3 runs gained the
-four inputs of this case after their own loops: the call and the
-jump, each with a three-line loop (loop3) and a two-line loop (loop2), 60 passes. Each input runs on one
+four inputs of this case after their own loops: the call and the jump, each with a three-line loop
+(loop3) and a two-line loop (loop2), 60 passes. Each input runs on one
 core in each partition at once, a different unit in each, with the other cores idle. The run counts the
 responses from the third pass of the last loop to its end and fails on any cycle without one. The
 inner-loop cases of loop3 are unchanged.
 
-Poppy RTL runs, seed 1, on the RTL before the fix (4462870) and after it (ef9e77f)::
+Four-state simulator runs, seed 1, on the RTL before the fix (4462870) and after it (ef9e77f)::
 
     before  LOOP ENTRY core 0 call from the head, 3-line loop: 2784 instructions in 3012 cycles from the third pass
     before  LOOP ENTRY core 1 jump over code, 2-line loop: 1856 instructions in 2084 cycles from the third pass
@@ -61,7 +61,7 @@ Other entry counts
 ------------------
 
 The bench does not override ``LINE_BUFFER_ENTRIES``. A copy of the partition with 2 entries ran loop2,
-where the two-line loops fit the buffers, on the RTL before and after the fix (Poppy, seed 1): before,
+where the two-line loops fit the buffers, on the RTL before and after the fix (simulator, seed 1): before,
 1856 instructions in 2084 cycles from the third pass and BENCH FAIL; after, 1856 in 1856 on all twelve
 cores and BENCH PASS. With one entry the rate is one instruction a cycle only within a line, and no run
 measures loops there.
