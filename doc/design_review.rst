@@ -393,6 +393,6 @@ to a helper above and below a loop, entries from above and below, and 1, 2 and 3
        the two lines recorded, so the loop is marked one pass late, or never if it happens on every pass.
      - minor
      - None in the RTL. The interface specification states that the loop rate assumes no request past the
-       branch back.
+       branch back in the line after the loop's last.
      - None.
 

@@ -499,7 +499,8 @@ starts a refill. The following rules set the throughput.
 * While the stream stays in the marked range, the unit prefetches nothing beyond it. It keeps and
   fetches the lines that follow the current line in the range, in order, with the range's first line
   following its last. A range of up to ``LINE_BUFFER_ENTRIES`` lines is thus held whole, and the lines
-  that it lacks are fetched once. A backward branch inside such a range keeps the range.
+  that it lacks are fetched once. A prefetch that began before the range was marked may still replace one
+  of its lines, which is then fetched again. A backward branch inside such a range keeps the range.
 * A longer range does not fit the line buffers. Inside it, a backward branch that meets the first rule
   marks its own range in place of the long one, so a short loop entered from a line above it is held.
 * The range is dropped, and prefetch resumes, only when the stream leaves it.
@@ -508,12 +509,14 @@ starts a refill. The following rules set the throughput.
 * Prefetch stops at the last line of the 32-bit address space and does not wrap.
 
 With three entries, a core therefore sustains one instruction per cycle on straight-line code that is
-resident in the partition's banks, and on loops of up to three lines from the third pass on. This rate is
-the testbench figure ``sustained_ipc`` (at least 1.0 for every core). The loop rate assumes that the core
-requests no word past the branch back, and it does not hold for a loop that crosses the end of the
-address space, where prefetch stops and the branch back is not backward. With one or two entries the
-rate is one instruction per cycle only within a line. The cycles that follow a branch that misses the line
-buffers are not specified beyond the first instruction's latency.
+resident in the partition's banks, and on loops of up to three lines from the third pass on, except that
+a loop of four or fewer instructions across a line boundary can lose one bank access (4 cycles) in its
+third pass. This rate is the testbench figure ``sustained_ipc`` (at least 1.0 for every core). The loop
+rate assumes that the core requests no word past the branch back in the line after the loop's last, and
+it does not hold for a loop that crosses the end of the address space, where prefetch stops and the
+branch back is not backward. With one or two entries the rate is one instruction per cycle only within a
+line. The cycles that follow a branch that misses the line buffers are not specified beyond the first
+instruction's latency.
 
 Fetch errors
 ~~~~~~~~~~~~

@@ -1079,6 +1079,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0
      - SIGNOFF PASS, 30 passed
+   * - rt-loop-third-pass (loop-third-pass)
+     - 4eeac1b
+     - short loops across a line boundary on the RTL, 25,116 runs of a probe outside the tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - loops of 2 to 4 instructions lose 4 cycles in the third pass in some runs; none from 5 on
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
