@@ -16,7 +16,7 @@ timing views below). Each folder holds a generated ``MANIFEST.tsv``, which lists
 corner or mode, its SHA-256, the stage run that wrote it and the commit whose sources built it. Two
 builds of one commit give the same manifest.
 
-Release 1.3 hands over both levels as their own flows leave them (``build/cluster`` and
+Release 1.4 hands over both levels as their own flows leave them (``build/cluster`` and
 ``build/yamuna_ic``). The top's flow gives the AXI4-Lite outputs their hold margin against the top's own
 timing view (see Using the timing views below), which release 1.1 had from ECO 1, and its RTL answers a
 write of INVALIDATE without byte lane 0 as the interface specification gives, which release 1.2 had from
@@ -129,27 +129,27 @@ Port budgets and their clock reference
 --------------------------------------
 
 Sign-off counts each port budget of the top from one of the top's own registers, the one nearest their
-mean clock arrival, and the top's SDC files name it. The budgets hold against that reference. The
-partitions' registers and the top's are clocked level: timed flat, the mean over the partitions' registers
-and SRAMs is 3.3 ps before the mean over the top's registers at the slow corner and 17.6 ps after it at the
-fast one (run clock-report-13). Flat timing reads +9.6 ps of setup and +8.2 ps of hold with the budgets
-counted from the top's reference, and the same with the fetch budgets counted from the mean over every
-register of the block (runs flat-timing-13 and flat-timing-block-13). The partition's SDC files count its
-budgets from one of its own registers in the same way.
+mean clock arrival, and the top's SDC files name it. The budgets hold against that reference. Timed flat,
+the mean over the partitions' registers and SRAMs is 2.9 ps after the mean over the top's registers at the
+slow corner and 24.5 ps after it at the fast one. Flat timing reads +12.0 ps of setup and +8.1 ps of hold
+with the budgets counted from the top's reference, and +7.9 ps and +8.1 ps with the fetch budgets counted
+from the mean over every register of the block. These figures come from run checks-14
+(``make clock-report``, ``make flat-timing`` and ``make flat-timing-block`` on the hand-off layouts of
+release 1.4). The partition's SDC files count its budgets from one of its own registers in the same way.
 
 Clock reference of the fetch ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The six partitions are clocked within 7.2 ps of each other at the slow corner but not at the fast one, so
-each cluster of the core array should take
-the clock reference of its fetch ports from the registers behind the partition it faces. These are the
-registers that start a path to the partition's fetch outputs (144 in each partition) or end a path from
-its fetch inputs (273), 405 in all, since 12 do both. The table gives the arrival of the rising edge of
-``clk`` at their clock pins, counted from the ``clk`` port and timed flat, with the routed netlist and
-parasitics of each partition and the derates of the functional constraints. Late arrivals carry the late
-derate (1.05) and early arrivals the early one (0.95). A setup check takes the late arrival at the
-launching register and the early one at the capturing register, and a hold check the other way round. The
-figures come from run fetch-clock-reference-13 (``make fetch-clock-reference``).
+The six partitions' fetch-port registers are clocked up to 16.9 ps apart at the slow corner and 36.6 ps
+apart at the fast one, so each cluster of the core array should take the clock reference of its fetch
+ports from the registers behind the partition it faces. These are the registers that start a path to the
+partition's fetch outputs (144 in each partition) or end a path from its fetch inputs (273), 405 in all,
+since 12 do both. The table gives the arrival of the rising edge of ``clk`` at their clock pins, counted
+from the ``clk`` port and timed flat, with the routed netlist and parasitics of each partition and the
+derates of the functional constraints. Late arrivals carry the late derate (1.05) and early arrivals the
+early one (0.95). A setup check takes the late arrival at the launching register and the early one at the
+capturing register, and a hold check the other way round. The figures come from run checks-14
+(``make fetch-clock-reference`` on the hand-off layouts of release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -161,49 +161,50 @@ figures come from run fetch-clock-reference-13 (``make fetch-clock-reference``).
      - fast, late
      - fast, early
    * - ``u_cluster_0``
-     - 522.3, 535.7, 553.3
-     - 452.6, 462.2, 479.8
-     - 327.9, 337.1, 347.6
-     - 285.0, 292.1, 302.6
+     - 519.4, 536.5, 549.6
+     - 451.1, 462.9, 477.2
+     - 331.4, 340.5, 350.5
+     - 288.5, 295.1, 304.3
    * - ``u_cluster_1``
-     - 518.2, 531.6, 549.2
-     - 449.9, 459.6, 477.2
-     - 303.3, 312.6, 323.0
-     - 264.1, 271.2, 281.7
+     - 522.5, 539.7, 552.8
+     - 454.7, 466.4, 480.8
+     - 323.4, 332.6, 342.5
+     - 282.3, 288.8, 298.1
    * - ``u_cluster_2``
-     - 519.0, 532.4, 550.0
-     - 450.0, 459.6, 477.2
-     - 320.3, 329.6, 340.1
-     - 278.5, 285.6, 296.2
+     - 531.9, 549.1, 562.2
+     - 462.7, 474.4, 488.7
+     - 347.8, 356.9, 366.8
+     - 303.3, 309.9, 319.1
    * - ``u_cluster_3``
-     - 524.4, 537.9, 555.5
-     - 454.7, 464.3, 481.9
-     - 335.3, 344.5, 355.0
-     - 291.6, 298.8, 309.3
+     - 515.0, 532.2, 545.3
+     - 447.0, 458.8, 473.1
+     - 334.1, 343.2, 353.2
+     - 290.7, 297.2, 306.5
    * - ``u_cluster_4``
-     - 517.3, 530.7, 548.3
-     - 449.1, 458.7, 476.4
-     - 309.7, 318.9, 329.4
-     - 269.7, 276.8, 287.3
+     - 515.9, 533.0, 546.1
+     - 448.4, 460.2, 474.5
+     - 311.2, 320.3, 330.3
+     - 271.1, 277.6, 286.8
    * - ``u_cluster_5``
-     - 519.0, 532.4, 550.0
-     - 450.1, 459.7, 477.3
-     - 328.8, 338.1, 348.5
-     - 286.1, 293.2, 303.8
+     - 517.9, 535.1, 548.2
+     - 449.8, 461.5, 475.9
+     - 327.2, 336.3, 346.3
+     - 284.6, 291.2, 300.4
 
-The mean late arrival spans 7.2 ps over the six partitions at the slow corner, where the trunk is levelled,
-and 31.9 ps at the fast one, since the Vt flavours that level the trunk at the slow corner scale apart at
-the fast one: ``u_cluster_3`` is the latest and ``u_cluster_1`` the earliest there. A cluster's reference
-must therefore be taken at each corner, not scaled from one to the other. Within a partition the
-fetch-port registers span 31 ps or less. Measured as the mean of early and late arrival, which is what a
-reference register stands for, they sit 4.2 to 10.6 ps before the mean over the top's own registers
-(505.3 ps) at the slow corner (run fetch-clock-reference-13).
+The mean late arrival spans 16.9 ps over the six partitions at the slow corner and 36.6 ps at the fast
+one. ``u_cluster_2`` is the latest at both corners, ``u_cluster_3`` the earliest at the slow corner and
+``u_cluster_4`` at the fast one. The trunk cells that drive the six partition clock pins are of different
+Vt flavours, which scale apart from one corner to the other, so a cluster's reference must be taken at
+each corner, not scaled from one to the other. Within a partition the fetch-port registers span 30.3 ps
+or less. Measured as the mean of early and late arrival, which is what a reference register stands for,
+they sit from 5.0 ps before to 11.3 ps after the mean over the top's own registers (500.5 ps) at the slow
+corner (run checks-14).
 
 Outline and bumps
 -----------------
 
-The routed die is 994.464 by 175.77 um (run yamuna-ic-outline-2). The fetch ports stand on the north
-edge, each above its partition, and every other port at the centre of the south edge.
+The routed die is 994.464 by 175.77 um (release 1.4, run yamuna-ic-r14-2). The fetch ports stand on the
+north edge, each above its partition, and every other port at the centre of the south edge.
 
 Bumps stand on a 48 um grid over the whole outline, in four rows of 21. Bumps over the partitions carry
 VDD_HPU, bumps over the top's own area (the south row) carry VDD, and VSS alternates with both, which
@@ -213,8 +214,8 @@ gives 31 VDD_HPU, 11 VDD and 42 VSS bumps. Their coordinates are written to
 Partition outline and pins
 --------------------------
 
-The placed partition ``cluster`` has a die of 155.952 by 144.72 um (run cluster-outline-2). Its supply
-pins are the M6 straps of VDD and VSS, and every signal pin is on M5.
+The placed partition ``cluster`` has a die of 155.952 by 144.72 um (release 1.4, run cluster-r14-2). Its
+supply pins are the M6 straps of VDD and VSS, and every signal pin is on M5.
 
 * North edge. The fetch pins of each unit stand above that unit, in port order.
 * South edge. ``scan_in`` stands under the west logic column and ``scan_out`` under the east one. The
@@ -316,8 +317,8 @@ them. The bench drops the supply three times during handler runs:
 After each power-up the handlers fetch a region that was installed or moved while the domain was off, and
 every response must match the reference model. From the first drop on, every always-on register is tested
 by name in every cycle, and every clamp gate at its pins: its enable is known and low while the supply is
-off, no unknown passes it, and it opens only after 16 partition clock edges in reset. Both runs pass
-(run power-off-simulation).
+off, no unknown passes it, and it opens only after 16 partition clock edges in reset. Both runs pass on
+release 1.4 (run checks-14).
 
 In the routed netlist a partition's ``scan_out`` is unknown after a power-up until the last register of
 each chain is written. It passes the open clamps into the scan inputs of the next partition and of the
