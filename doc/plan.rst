@@ -583,11 +583,12 @@ The IR limit is 3% at 1.25 times the workload's peak power. Static drop scales w
 3% / 1.25 = 2.4% at the workload's peak power, which sign-off measures. The drops of the two levels add,
 so the limit is shared out.
 
-The peak is the workload's first counted window: 560 cycles in which all 24 cores fetch and the four
-cold streams keep refills coming, between the figures ``peak_from_ns`` and ``peak_to_ns`` that the
-workload prints. Sign-off's power and IR checks take their activity from that window at both levels, the
-partition's from ``u_cluster_0``. Reset, the warm-up pass, the lead-ins and the drains between windows
-fetch far less, and over the whole run the mean fetch rate is about half the window's.
+The peak is the workload's first counted window: 560 cycles in which all 24 cores fetch and the six
+cold streams, one a partition, keep refills coming, between the figures ``peak_from_ns`` and
+``peak_to_ns`` that the workload prints. Sign-off's power and IR checks take their activity from that
+window at both levels, the partition's from ``u_cluster_0``. Reset, the warm-up pass, the lead-ins and
+the drains between windows fetch far less, and over the whole run the mean fetch rate is about half the
+window's.
 
 .. list-table::
    :header-rows: 1
