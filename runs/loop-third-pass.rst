@@ -72,7 +72,7 @@ Two of the probe's lines, latency 50, core 0::
 A slow pass is always 4 cycles late, and no pass after the third is slow. In the two runs whose line
 requests were traced, the lost line is requested from the bank a second time (X+1 for X:14, X:15, X+1:0,
 and X for X:14, X:15, X+1:0, X+1:1) and no second refill is requested from the DMA channel. The bench's loop
-runs, which measure the rate, use loops of 16 instructions or more.
+runs, which measure the rate, have no loop of four or fewer instructions across a line boundary.
 
 Cause
 -----
@@ -87,8 +87,8 @@ fewer instructions lose the third pass, and others at most the second, was not w
 Decision
 --------
 
-The requirements ask for one instruction a cycle on loops of up to three lines, which every loop keeps
-from the fourth pass on, so the RTL stays as it is. The interface specification's section Line buffers,
+The requirements ask for one instruction a cycle on loops of up to three lines, which every probed loop
+keeps from the fourth pass on, so the RTL stays as it is. The interface specification's section Line buffers,
 prefetch and loops states that a prefetch that began before the range was marked may replace one of its
 lines, and that a loop of four or fewer instructions across a line boundary can lose one bank access in
 its third pass.
