@@ -88,3 +88,6 @@ simulation on the UPF that names the strip's spare cells. It passed in 28 min 38
 an empty home folder, on an otherwise idle machine. ``make handoff`` in that clone then gave manifests equal
 to the main build's at both levels, SHA-256 for SHA-256 (12 files of the partition, 13 of the top; run
 handoff-14).
+
+ci-run-22 (4125649), after changes to documents and run records alone, passed in 30 min 1 s on a clean
+clone with an empty home folder, on an otherwise idle machine.

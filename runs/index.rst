@@ -1088,6 +1088,24 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - n/a
      - n/a
      - loops of 2 to 4 instructions lose 4 cycles in the third pass in some runs; none from 5 on
+   * - ci-run-22 (ci-time)
+     - 4125649
+     - CI on a clean clone, machine otherwise idle
+     - flow
+     - 0
+     - flow
+     - 0
+     - 0
+     - passed in 30 min 1 s
+   * - release-clone-14 (release-1-4)
+     - 367c186
+     - ``make release`` from a clean clone, both levels from the RTL
+     - +17.7, +11.8 (sign-off)
+     - 0
+     - +7.9, +8.0 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels with the release bars; every project check passes; manifests equal
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``

@@ -94,6 +94,10 @@ Runs
    * - cluster-r14-3
      - 18ab84f
      - SIGNOFF PASS with the release bars, 30 passed, its figures within 2% of the recorded ones
+   * - release-clone-14
+     - 367c186
+     - ``make release`` from a clean clone: both levels SIGNOFF PASS with the release bars, every project
+       check passes, hand-off manifests equal to the main build's
 
 The project's checks (checks-14), on the routed top with its six routed partitions and on the RTL: flat
 timing from the top's reference (+12.0 ps setup, +8.1 ps hold) and from the block's mean (+7.9 ps, +8.1
@@ -102,3 +106,23 @@ random starts on the RTL and the netlists, 561 and 561 reset crossing cases, the
 the RTL and the netlists, the errors run on the routed netlists (16,823 responses, 0 errors), the AXI4-Lite
 output report, both timing view checks, the UPF check with its two faults, the spare cell check at both
 levels, both floorplan checks, the standby power (8.219 mW) and the clock report.
+
+Release from a clean clone
+--------------------------
+
+Run release-clone-14 ran ``make release SIGNOFF_JOBS=8`` in a clean clone of 367c186, with build/ empty,
+on an otherwise idle machine. It rebuilt both levels from the RTL and took 2 h 4 min 24 s, with exit
+status 0::
+
+    SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS yamuna_ic: 31 passed; not applicable: frozen, antenna, rebuilt
+    12 files of cluster in build/handoff/cluster/MANIFEST.tsv, commit 367c18621d8b
+    13 files of yamuna_ic in build/handoff/yamuna_ic/MANIFEST.tsv, commit 367c18621d8b
+
+Both GDS files, both final DEF files and the top's final netlist are equal byte for byte to the main
+build's, which the runs above signed off, and the SHA-256 of every hand-off file equals that of the main
+build's manifest. The sign-off figures are those of cluster-r14-2 and yamuna-ic-r14-2 (setup +17.7 and
++11.8 ps, hold +7.9 and +8.0 ps, 21.851 and 143.580 mW). Every project check of ``make signoff``
+passed, and those whose figures were read (flat timing, scan, clamps, Vt share and spares) give the
+figures of checks-14.
+
