@@ -91,3 +91,6 @@ handoff-14).
 
 ci-run-22 (4125649), after changes to documents and run records alone, passed in 30 min 1 s on a clean
 clone with an empty home folder, on an otherwise idle machine.
+
+ci-run-23 (4c89680), with the records of the clean-clone release, passed in 28 min 13 s on a clean clone
+with an empty home folder, on an otherwise idle machine.

@@ -1106,6 +1106,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0
      - SIGNOFF PASS at both levels with the release bars; every project check passes; manifests equal
+   * - ci-run-23 (ci-time)
+     - 4c89680
+     - CI on a clean clone, machine otherwise idle
+     - flow
+     - 0
+     - flow
+     - 0
+     - 0
+     - passed in 28 min 13 s
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
