@@ -140,16 +140,16 @@ release 1.4). The partition's SDC files count its budgets from one of its own re
 Clock reference of the fetch ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The six partitions' fetch-port registers are clocked up to 16.9 ps apart at the slow corner and 36.6 ps
-apart at the fast one, so each cluster of the core array should take the clock reference of its fetch
-ports from the registers behind the partition it faces. These are the registers that start a path to the
-partition's fetch outputs (144 in each partition) or end a path from its fetch inputs (273), 405 in all,
-since 12 do both. The table gives the arrival of the rising edge of ``clk`` at their clock pins, counted
-from the ``clk`` port and timed flat, with the routed netlist and parasitics of each partition and the
-derates of the functional constraints. Late arrivals carry the late derate (1.05) and early arrivals the
-early one (0.95). A setup check takes the late arrival at the launching register and the early one at the
-capturing register, and a hold check the other way round. The figures come from run checks-14
-(``make fetch-clock-reference`` on the hand-off layouts of release 1.4).
+The six partitions' fetch-port registers are not clocked level with each other (see below), so each
+cluster of the core array should take the clock reference of its fetch ports from the registers behind
+the partition it faces. These are the registers that start a path to the partition's fetch outputs (144
+in each partition) or end a path from its fetch inputs (273), 405 in all, since 12 do both. The table
+gives the arrival of the rising edge of ``clk`` at their clock pins, counted from the ``clk`` port and
+timed flat, with the routed netlist and parasitics of each partition and the derates of the functional
+constraints. Late arrivals carry the late derate (1.05) and early arrivals the early one (0.95). A setup
+check takes the late arrival at the launching register and the early one at the capturing register, and a
+hold check the other way round. The figures come from run checks-14 (``make fetch-clock-reference`` on
+the hand-off layouts of release 1.4).
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,8 @@ and 3) each ran every case. Each pass is timed from the last response of the pas
 - Loops of 2 to 8, 12, 17 and 18 instructions, 1 to 6 of them in X+1: 24,024 runs.
 - The same loops from empty line buffers: 3 instructions on cores 0, 4, 8, 12, 16 and 20, and 2
   instructions entered after 2, 4 or 6 words of X+5 on cores 0 and 12: 1,092 runs, none of them slow.
-- Every run ended BENCH PASS, with every response checked against the reference model.
+- Every run printed its pass timings, and none printed BENCH FAIL. The sweep kept only those lines,
+  so a run that ended on an error without BENCH FAIL would not have shown.
 
 Results
 -------
@@ -71,8 +72,8 @@ Two of the probe's lines, latency 50, core 0::
 
 A slow pass is always 4 cycles late, and no pass after the third is slow. In the two runs whose line
 requests were traced, the lost line is requested from the bank a second time (X+1 for X:14, X:15, X+1:0,
-and X for X:14, X:15, X+1:0, X+1:1) and no second refill is requested from the DMA channel. The bench's loop
-runs, which measure the rate, have no loop of four or fewer instructions across a line boundary.
+and X for X:14, X:15, X+1:0, X+1:1) and no second refill is requested from the DMA channel. The bench's
+loop runs, which measure the rate, have no loop of four or fewer instructions across a line boundary.
 
 Cause
 -----
@@ -88,10 +89,10 @@ Decision
 --------
 
 The requirements ask for one instruction a cycle on loops of up to three lines, which every probed loop
-keeps from the fourth pass on, so the RTL stays as it is. The interface specification's section Line buffers,
-prefetch and loops states that a prefetch that began before the range was marked may replace one of its
-lines, and that a loop of four or fewer instructions across a line boundary can lose one bank access in
-its third pass.
+keeps from the fourth pass on, so the RTL stays as it is. The interface specification's section Line
+buffers, prefetch and loops states that a prefetch that began before the range was marked may replace one
+of its lines, and that a loop of four or fewer instructions across a line boundary can lose one bank
+access in its third pass.
 
 Not covered
 -----------
