@@ -94,3 +94,6 @@ clone with an empty home folder, on an otherwise idle machine.
 
 ci-run-23 (4c89680), with the records of the clean-clone release, passed in 28 min 13 s on a clean clone
 with an empty home folder, on an otherwise idle machine.
+
+ci-run-24 (d7c30f8), after the last document mends, passed in 26 min 2 s on a clean clone with an empty
+home folder, on an otherwise idle machine.

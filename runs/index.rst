@@ -1115,6 +1115,15 @@ the sign-off command. Area is the placed cell area of the level, macros included
      - 0
      - 0
      - passed in 28 min 13 s
+   * - ci-run-24 (ci-time)
+     - d7c30f8
+     - CI on a clean clone, machine otherwise idle
+     - flow
+     - 0
+     - flow
+     - 0
+     - 0
+     - passed in 26 min 2 s
 
 Runs that only confirm a fix (reruns of the bench, the four-state reset simulation) are noted in the
 record of the run that found the fault. runs/signoff.csv holds the figures that ``signoff run --record``
